@@ -1,0 +1,151 @@
+===============================
+Surgeonfish-XBAR design review
+===============================
+
+The plan in the specification was reviewed before any design work by reviewers
+who had no part in writing it and who saw only the requirements and the plan.
+They worked concrete cases through it, recomputed its budgets, and reported
+only faults that they could show with a failing case. Each finding was fixed
+in the plan, and the table gives the fix and the test or run that covers it.
+Later work that changes the architecture gets the same review.
+
+A blocker breaks the function or a target in normal operation. A serious
+finding breaks it in a special case such as a reset or a mode change. A minor
+finding is a budget or an estimate that was wrong without yet doing harm.
+
+You run the bench runs by the names that the testbench gives them. Sign-off
+items are named by their check, and the B0 items come with the B0 change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Input 3 sends a cell to output 20 and then one to output 5. Both
+       quadrants of input half 0 stored both cells, so in the second cell's
+       slot the quadrant for outputs 0 to 15 read the first cell and sent it
+       on output 5. Each later cell of that input trailed by one.
+     - blocker
+     - The top's ingress register latches header bit 4 at sop, and the line
+       register raises the lane valid of that output half's quadrant only.
+     - ``random`` run, which checks that each cell leaves on its granted output,
+       and ``workload`` run
+   * - 2
+     - Output 3 carries a cell in slot k and none in slot k+1. Its gated
+       stage 2 register kept beat 7 with valid high, and the free-running
+       egress register sent it for 8 more cycles as a cell that was not
+       sent. After reset, registers that had not yet been clocked left
+       ``egress_valid`` unknown.
+     - blocker
+     - Clock gates switch data bits only. Valid, sop and control flops run on
+       the free clock with their reset, and each gate enable includes the
+       reset.
+     - ``idle_busy`` run, the four-state reset simulation script, and the
+       gate-level simulation in sign-off, started from all ones
+   * - 3
+     - The late-cell change needed 16 valid gates and 15 gates to combine the
+       late events, plus hold logic, so 32 gates or more against a limit of
+       30. Gating the lane valid with the live empty flag let beats 3 to 7 of a
+       cell that completed during its slot out without sop.
+     - blocker
+     - Each A0 read controller loads ``lane_scheduled`` and ``lane_read`` at
+       slot start. B0 moves the lane valid onto ``lane_read`` in metal and
+       builds the flag from about 18 spare gates.
+     - ``late_cell`` run on A0 and on B0, the B0 spare-use record (future),
+       and B0 equivalence in sign-off (future)
+   * - 4
+     - Input 3 is granted outputs 2, 9 and 5 in slots 10, 11 and 12. Cell P
+       is incomplete at its slot and the read pointer stayed, so P left on
+       output 9 and Q on output 5, and the FIFO kept one extra cell until
+       reset.
+     - serious
+     - The read index advances at each scheduled slot. A cell whose slot has
+       passed is dropped and still advances the write index.
+     - ``late_cell`` run, with normal cells after the late one, on A0 and B0
+   * - 5
+     - A match in one slot was granted as the next slot's snapshot was taken,
+       so a line card could not clear its request bit in time, and a second
+       grant came with no cell behind it.
+     - blocker
+     - The matrix keeps plain set and clear messages. The interface
+       specification gives the exact cycle at which a message enters a
+       snapshot and at which its grant appears, and the line card's rule for
+       its last cell, which the testbench's line-card model follows.
+     - ``single_cell`` run, which checks that no grant comes without a cell
+   * - 6
+     - A core reset alone in mid-traffic with D = 4. Up to four slots of
+       granted cells arrived after the reset, landed in empty FIFOs with no
+       match and shifted later cells. Messages held in pin registers that
+       were not reset were applied after the release.
+     - serious
+     - The core reset reaches the pin registers. After it ends the arbiter
+       makes no grant and the write controllers discard cells for
+       ``STAGING_CELLS`` slots, and the line cards send their requests again.
+     - ``core_reset`` run in mid-traffic, with an access in the first cycle
+       after the reset ends
+   * - 7
+     - After two ring writes the toggle was back at 0, so a core reset alone
+       left the core on its defaults while the ring read back the written
+       values.
+     - serious
+     - When either reset ends the core loads all held values once.
+     - ``core_reset`` and ``ring_reset`` runs, each checking read-back and
+       behavior
+   * - 8
+     - ``schedule_offset`` was changed from 4 to 2 under traffic. The match of
+       slot k-1 was applied at slot k+1, two matches were not applied at all,
+       and their cells left on the wrong outputs.
+     - serious
+     - The core takes a new offset only while matching is stopped and the
+       delay line is empty.
+     - ``offset`` run, which follows the stated procedure, and the RTL
+       assertion that the offset never changes while a match is pending
+   * - 9
+     - With an offset of 1 no cell can be present at its slot even without a
+       link, and an offset of 2 leaves 5 cycles from grant to first beat, so
+       all cells are late.
+     - minor
+     - The offset runs from 3 to ``STAGING_CELLS`` - 1, and the specification
+       derives the least value and the link allowance of each.
+     - ``offset`` run at the least and the largest offset, and ``ring_map``
+       run, which checks that an illegal offset is refused
+   * - 10
+     - At about 1.8 W/mm2 over a quadrant, one source point per bump at a
+       50 um pitch gave about 3% drop in the top alone. The kit's SRAM
+       Liberty also adds 5.4 mW of clock power per macro to the 1.5 mW.
+     - blocker
+     - The drop is split into 2.5% for the top and 0.5% for each partition.
+       Each bump is modeled as points along the straps under its pad, with
+       one bump over each SRAM field, and the SRAM is read through a Liberty
+       copy without internal power, so that 1.5 mW is its whole figure.
+     - sign-off's ir check at each level, from the first routed runs
+   * - 11
+     - With the arbiter against the die edge, the top had no room for the
+       buffers of the 416 request and grant ports or for the arbiter's clock
+       tap.
+     - serious
+     - A 10 um top strip lies below the arbiter.
+     - sign-off's electrical check and the request and grant port timing at
+       the first routed top
+   * - 12
+     - 7,392 data flops and 5,280 4:1 muxes need 4,540 um2 alone and about
+       5,100 um2 with control and buffers, so a 108 x 162 um quadrant starts
+       at 51%, not 46%.
+     - minor
+     - The quadrant starts at about 113 x 170 um and the die at about
+       200 x 830 um. The outline is set from the measured area at RTL freeze.
+     - the first synthesis cell count and the utilization check script
+   * - 13
+     - A request that meets another for its input or output waits at least
+       one more slot, up to 25 cycles, so the 24-cycle target cannot hold for
+       all requests.
+     - minor
+     - The target applies to a request that meets no other for its input or
+       output, and the specification states the round-robin bound for a
+       contended one.
+     - ``latency`` run, and ``contention`` run, which checks the bound

@@ -1,0 +1,1154 @@
+==============================
+Surgeonfish-XBAR specification
+==============================
+
+Surgeonfish-XBAR is a 32-port crossbar slice with 64-bit ports and its
+request-grant arbiter, built in ASAP7 for a 1.0 GHz core clock. The fabric
+chip carries eight slices as independent planes, and each line card spreads its
+cells across all eight. A slice switches one 64-byte cell (8 beats of 64 bits)
+per port in each 8-cycle slot, which is 64 bits per port per cycle or
+2,048 Gb/s per slice.
+
+In each slot the arbiter matches inputs to outputs and returns the match to
+the line cards as grants. The line cards then send the granted cells, which
+reach the slice skewed by their links, so each quadrant holds them in staging
+FIFOs. D slots after the match the crossbar moves each cell to its output. D is
+the ring register ``schedule_offset``. The structure follows the pipelined
+multiplexer crossbar of "CMOS Crossbar" (Wu, Tsui and Hamdi), slides 12 and 13,
+with four sub-crossbars, a final 2:1 merge and a register stage that drives the
+long input lines. Slide 11 of the same document shows why repeaters alone do not
+meet the cycle on those lines.
+
+Revision A0 is built from the RTL. Revision B0 differs from A0 in metal and via
+layers only, and both revisions are delivered. Cycle and edge numbers follow
+the convention of the interface specification (Surgeonfish-XBAR interface,
+section Conventions), which also lists the ports and registers.
+
+
+Levels
+======
+
+The slice is a hierarchy of three levels. A level's name is used for its RTL
+module, its sign-off configuration and its limits file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 28 44
+
+   * - Level
+     - Instances
+     - First estimate
+     - Contents
+   * - ``xbar_quadrant``
+     - 4
+     - 24,000 to 26,000 cells and 16 SRAMs each
+     - staging FIFOs, and pipelined 16:1 mux trees from 16 inputs to 16
+       outputs
+   * - ``xbar_arbiter``
+     - 1
+     - 19,000 cells
+     - request matrix, three grant-accept iterations, schedule delay line and
+       grant registers
+   * - ``xbar_slice``
+     - top
+     - 10,000 cells of its own
+     - ingress and line registers, schedule pipeline, 2:1 merge and egress
+       registers, reset pipeline and the top ring node
+
+A quadrant is named by its input half and its output half. The quadrants are
+identical and carry no identity straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 24 18
+
+   * - Instance
+     - Inputs
+     - Outputs
+     - Row (north to south)
+     - Ring hop
+   * - ``u_quadrant_in0_out0``
+     - 0 to 15
+     - 0 to 15
+     - row 1
+     - 4
+   * - ``u_quadrant_in1_out0``
+     - 16 to 31
+     - 0 to 15
+     - row 2
+     - 3
+   * - ``u_quadrant_in1_out1``
+     - 16 to 31
+     - 16 to 31
+     - row 3
+     - 2
+   * - ``u_quadrant_in0_out1``
+     - 0 to 15
+     - 16 to 31
+     - row 4
+     - 1
+   * - ``u_arbiter``
+     - all
+     - all
+     - south of row 4
+     - 0
+   * - top node
+     - none
+     - none
+     - top level
+     - 5
+
+All sizes come from the package ``xbar_pkg``, and no level has a parameter
+that its parent overrides. ``STAGING_CELLS`` is the one sizing parameter. You
+may raise it from 8 to 16 if the trial floorplans allow, and you change it in
+the package only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Constant
+     - Value
+     - Use
+   * - ``PORTS``
+     - 32
+     - ports of the slice
+   * - ``QUADRANT_PORTS``
+     - 16
+     - inputs and outputs of a quadrant
+   * - ``BEAT_BITS``
+     - 64
+     - data bits of a beat
+   * - ``CELL_BEATS``
+     - 8
+     - beats of a cell, and cycles of a slot
+   * - ``PORT_BITS``
+     - 5
+     - width of a port number
+   * - ``STAGING_CELLS``
+     - 8
+     - cells per staging FIFO (16 allowed)
+   * - ``CELL_INDEX_BITS``
+     - 3
+     - log2 of ``STAGING_CELLS``
+   * - ``STAGING_WORDS``
+     - 64
+     - words per staging SRAM
+   * - ``OFFSET_MIN``, ``OFFSET_MAX``
+     - 3, ``STAGING_CELLS`` - 1
+     - legal ``schedule_offset``
+   * - ``OFFSET_RESET``
+     - 4
+     - ``schedule_offset`` after a ring reset
+   * - ``QUADRANT_CHAINS``
+     - 10
+     - scan chains of a quadrant
+   * - ``ARBITER_CHAINS``
+     - 8
+     - scan chains of the arbiter
+   * - ``SLICE_OWN_CHAINS``
+     - 9
+     - scan chains of the top's own flops
+   * - ``SLICE_CHAINS``
+     - 57
+     - scan pins of the top in each direction
+   * - ``IDENT``
+     - 32'h5842_2000
+     - identification register ("XB", 32 ports, revision 0)
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.0 GHz, setup at SS (0.63 V, 100 C) with maximum RC, hold at SS and FF
+   * - Ring clock
+     - 100 MHz, asynchronous to the core clock
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Uncertainty
+     - 30 ps for setup and 8 ps for hold on both clocks in both modes
+   * - Derates
+     - 5% on cells and nets, 10% on SRAM instances
+   * - Threshold voltage
+     - LVT unrestricted, SLVT on at most 25% of cells
+   * - Throughput
+     - 2,048 Gb/s at full load
+   * - Egress latency
+     - first beat at egress within 6 cycles of its slot start
+   * - Grant latency
+     - within 24 cycles of the request, for a request that meets no other
+       request for its input or output
+   * - Static IR drop
+     - 3% per rail over both levels together
+   * - Spares
+     - at least 2% of the instances of each level, and every point of the
+       core within 20 um of a spare group
+   * - Routing
+     - partitions to M6, the top to M7, M8 and M9 for supply
+
+The modes are ``func`` and ``shift`` at each level. In ``func`` the scan
+enable is held at 0 and scan capture is timed by it. In ``shift`` the scan
+enable is held at 1 and both clocks run at 10 ns.
+
+Each clock domain has a separate synchronous, active-low reset, because no ASAP7
+scan flop has an asynchronous reset. ``core_rst_n`` passes through the register
+``core_reset_pipe`` in the top's south strip, which drives the partitions'
+``core_rst_n`` pins and the top's second-stage copies. Each partition
+registers its pin once more. As a result, ``core_rst_n`` sampled low at edge n
+resets all core registers at edge n+2, at all levels. ``ring_rst_n`` has no
+pipeline. Data-path registers (the 64 data bits, SRAM address and data, and the
+schedule input fields) have no reset, while all valid, sop, state, counter,
+flag and pointer registers have one.
+
+
+Data path
+=========
+
+Ingress and staging
+-------------------
+
+The first beat of a cell carries its destination output in data bits [4:0]. The
+slice reads that field only to steer the cell and forwards all 64 bits of each
+beat unchanged. Each input's ingress register at the west pin latches bit 4 at
+sop. The line register one edge later raises the lane valid of only that output
+half's quadrant for the whole cell, so each quadrant receives only the cells
+for its outputs. Both quadrants of an input half see the same data and sop.
+
+Inputs 0 to 15 feed rows 1 and 4 at the two ends of the column, so their line
+registers sit at mid-column in the west strip and drive the long lines in both
+directions. The line registers of inputs 16 to 31 sit in front of rows 2 and 3.
+In the table, e is the edge at which a beat is sampled at the ingress pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Level
+     - Stage
+   * - e
+     - top
+     - ingress register at the west pin (valid, sop, data, output half)
+   * - e+1
+     - top
+     - line register, with a separate lane valid for each output half
+   * - e+2
+     - quadrant
+     - lane register at the quadrant's west pins
+   * - e+3
+     - quadrant
+     - SRAM write, and the write controller's decision at sop
+
+Each quadrant input has a write controller, one two-port SRAM and a read
+controller. The SRAM is ``fakeregfile_64x64`` behind the wrapper
+``xbar_staging_ram``, with both clock pins on ``core_clk`` and the write mask
+tied to ones. With ``STAGING_CELLS`` at 16 the wrapper selects
+``fakeregfile_128x64``. Beat b of a cell goes to word {cell index, b}.
+
+The write and read indices run free with one extra bit, so with N equal to
+``STAGING_CELLS`` their difference (write minus read, modulo 2N) tells empty,
+full and late apart. The write controller counts 8 valid beats from sop. Beats
+with valid low are skipped. A sop inside an unfinished cell abandons that cell
+without advancing the write index, and valid beats outside a cell are ignored.
+At sop the controller decides as follows, using the indices before the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Case
+     - Test
+     - Action
+   * - holdoff
+     - the reset holdoff is running
+     - discard the cell, write index held
+   * - late
+     - difference of N+1 or more (write index behind the read index)
+     - discard the beats, write index advances after the eighth beat
+   * - full
+     - difference of N, or N-1 at a sop decided at an edge from S+1 to S+8
+       of a slot in which the lane is read
+     - discard the cell, write index held, overflow flag of the lane set
+   * - accept
+     - otherwise
+     - write the beats, write index advances at the eighth beat
+
+A cell counts as present once its eighth beat is written, so a read never
+meets a word that is under write. The full test with N-1 keeps a new cell out
+of the slot that is being read, so the SRAM does not read and write one word
+in the same cycle. The read index advances at each scheduled slot, whether or
+not the cell is present, so each cell keeps its slot and a late or missing cell
+does not shift the cells behind it.
+
+Read, mux trees, merge and egress
+---------------------------------
+
+Slot start S is the edge at which a quadrant's select registers load. A beat
+carries 66 bits through the trees (data, sop and lane valid). The selects are
+decoded to one-hot and pipelined beside the data. ASAP7 has no mux cell, so
+each 4:1 stage is built from AO22 and OR cells. In the table, b is the beat
+number from 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Level
+     - Stage
+   * - S
+     - quadrant
+     - select registers load, and each read controller loads
+       ``lane_scheduled`` and ``lane_read`` and, if the lane is scheduled,
+       advances its read index
+   * - S+1+b
+     - quadrant
+     - SRAM samples read address {cell index, b}
+   * - S+2+b
+     - quadrant
+     - input line register, which drives the lane across the quadrant
+   * - S+3+b
+     - quadrant
+     - stage 1, a 4:1 mux for each output and group of four inputs
+   * - S+4+b
+     - quadrant
+     - stage 2, a 4:1 mux for each output, which is the quadrant's output
+       register
+   * - S+5+b
+     - top
+     - 2:1 merge and egress register, so beat b is at egress in cycle S+5+b
+
+Each read controller holds two registers for the slot. ``lane_scheduled`` is
+set when one of the quadrant's outputs selects the lane, and ``lane_read`` is
+set when, in addition, the cell is present. ``lane_read`` drives the SRAM read
+enable. In A0 the lane valid follows ``lane_scheduled``, so a slot whose cell is
+missing goes out with valid high and stale data. B0 moves the lane valid onto
+``lane_read``.
+
+The top merges each output's two quadrants. Its merge select loads at S+4 from
+the schedule (the output's valid and input bit 4) and qualifies each quadrant's
+lane valid, and the egress register loads at S+5. The first beat therefore
+leaves 5 cycles after slot start against the 6-cycle target. The one spare
+cycle is kept for a register in the merge channel, should the routed top need
+it, and for nothing else.
+
+Clock gating
+------------
+
+Clock gates switch only the 64 data bits of a register. Gated registers are the
+top's ingress and line registers, the quadrant's lane and input line registers,
+the stage 1 and stage 2 registers, the egress register and the ring's data
+fields. Valid, sop and control flops run on the free clock with their
+synchronous reset, because a gated valid register would hold a valid beat
+through an idle slot. Each enable includes the level's internal reset, so that
+a synchronous reset always reaches its flops. The gate is ``ICGx1_ASAP7_75t_L``
+behind the wrapper ``xbar_clock_gate``, with its test enable on ``scan_en``.
+
+
+Arbiter
+=======
+
+Request messages are registered at the arbiter's south pins with no logic
+between pin and flop, and they update the 32x32 request matrix at the next
+edge. A message from input i names an output o and sets or clears bit (i, o). A
+match does not clear a bit. One message per input per cycle means no two
+messages meet on one bit in the same cycle.
+
+A phase counter, reset to 0, counts the 8 cycles of a slot. The work of phase k
+happens at the edge before which the counter equals k, so for a slot whose
+snapshot edge is T0 the phases fall on edges T0 to T0+7. After a core reset the
+snapshot edges are R+2+8k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Phase
+     - Edge
+     - Work
+   * - 0
+     - T0
+     - snapshot of the request matrix, matched masks cleared,
+       ``effective_enable`` sampled
+   * - 1, 3, 5
+     - T0+1, T0+3, T0+5
+     - grant, in which each unmatched output picks the first requesting
+       unmatched input at or after its grant pointer
+   * - 2, 4, 6
+     - T0+2, T0+4, T0+6
+     - accept, in which each unmatched input picks the first granting output
+       at or after its accept pointer, and matches, masks and pointers update
+   * - 4
+     - T0+4
+     - schedule outputs load the delay line entry written D slots earlier,
+       with ``schedule_load`` high for that cycle in each slot
+   * - 7
+     - T0+7
+     - the match goes to the grant registers and into the delay line entry of
+       this slot
+
+A grant pointer moves to one past its accepted input, and an accept pointer to
+one past its accepted output. One net, ``pointer_advance``, from one driver, is
+the only enable of the pointer updates. In A0 it equals ``accept_phase``, so
+the pointers move on an accept in any iteration. In B0 it becomes
+``accept_phase`` and ``first_iteration``, so that they move only on an accept
+in the first iteration. Both signals are registers in A0. Synthesis must keep
+``pointer_advance`` as a separate net, because the B0 change re-drives it
+without touching the other loads of ``accept_phase``.
+
+A slot produces no match, no grant and an empty delay line entry when
+``effective_enable`` is 0 at its phase 0. ``effective_enable`` is 1 when the
+core copy of ``matching_enable`` is 1, the active offset equals the pending
+one, and the reset holdoff is over. The holdoff covers the first
+``STAGING_CELLS`` snapshots after a core reset.
+
+Schedule delay line and offset
+------------------------------
+
+The delay line holds ``STAGING_CELLS`` entries of a valid bit and a 5-bit input
+for each output, indexed by the slot number modulo ``STAGING_CELLS``. An entry
+is written at phase 7 of slot j and read at phase 4 of slot j+D. A pending bit
+per entry is set when the entry holds any match and is cleared when it is read,
+and the line is empty when no pending bit is set.
+
+You set D through the ring register OFFSET, which the core holds as its pending
+offset. D is the core's active offset. It takes the pending value only at a
+phase-0 edge while the delay line is empty and no match is in progress, and
+matching stays stopped while the two differ. A change under traffic would
+otherwise apply some matches twice and others not at all. An immediate
+assertion in the RTL checks that the active offset never changes while an entry
+is pending.
+
+The arbiter launches each schedule 4 cycles early, and the top adds three
+registers on the way to each quadrant, so that the quadrant's select registers
+load at S. The registers are no more than about 180 um apart. Each copy
+is a separate register at its place, and synthesis must not merge copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Quadrant
+     - T1 (edge T0+5)
+     - T2 (edge T0+6)
+     - T3 (edge T0+7)
+   * - row 1, ``u_quadrant_in0_out0``
+     - channel 3/4
+     - channel 2/3
+     - channel 1/2
+   * - row 2, ``u_quadrant_in1_out0``
+     - channel 3/4
+     - channel 2/3
+     - channel 2/3
+   * - row 3, ``u_quadrant_in1_out1``
+     - channel 3/4
+     - channel 3/4
+     - channel 3/4
+   * - row 4, ``u_quadrant_in0_out1``
+     - channel 3/4
+     - channel 3/4
+     - channel 4/arbiter
+
+In this table T0 is the phase-0 edge of the slot in which the arbiter loads
+the schedule, D slots after the match, and channel 3/4 lies between rows 3 and
+4. For a quadrant of input half I and output half H, the top sends local output
+o the valid of output 16H+o, qualified by input bit 4 being equal to I, and
+input bits [3:0]. The match of a slot whose snapshot edge is T0 therefore
+reaches the crossbar at S = T0 + 8(D+1).
+
+With all 1,024 requests set, the round-robin pointers spread apart and the
+matching reaches 32 matches a slot, which gives the 2,048 Gb/s of the slice.
+Starting from pointers reset to 0, three iterations give 3 matches in the first
+slot and 32 in every slot from the 11th slot on in A0 and from the 30th on in
+B0. A throughput window must therefore begin after those slots.
+
+
+Cycle budgets
+=============
+
+Egress latency
+--------------
+
+From the stage table, beat 0 is at egress in cycle S+5, which is 5 cycles
+after slot start against a target of 6. The one spare cycle is reserved for the
+merge channel.
+
+Grant latency
+-------------
+
+A request driven in cycle r is sampled at edge r+1 and enters the matrix at
+edge r+2. The snapshot takes the matrix as it stands before its edge, so the
+request is in the snapshot at the first phase-0 edge T0 at or after r+3. That
+edge lies between r+3 and r+10, and the grant is shown in cycle T0+7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Least cycles
+     - Most cycles
+   * - request to pin register (edge r+1)
+     - 1
+     - 1
+   * - pin register to matrix (edge r+2)
+     - 1
+     - 1
+   * - matrix to the next snapshot
+     - 1
+     - 8
+   * - snapshot to grant (cycle T0+7)
+     - 7
+     - 7
+   * - total, against 24
+     - 10
+     - 17
+
+The target applies to a request that meets no other request for its input or
+output. Contention adds at least one slot. While k inputs request output o and
+none of them requests another output, or while one input requests k outputs
+that no other input requests, each such request is granted at least once in
+any k consecutive slots. Its grant then comes at most 8k + 9 cycles after the
+request (25 cycles for k = 2, 265 for k = 32), in A0 and B0 alike.
+
+In B0, where the pointers move only in the first iteration, a general bound
+holds. While the matrix does not change, a request (i, o) is granted within k_o
+times k_max slots of its first snapshot, where k_o is the number of inputs that
+request output o and k_max is the largest number of outputs that any of them
+requests. At most that is 1,024 slots. A0 gives no general bound, because a
+pointer that moves in the second or third iteration can pass over a waiting
+input. This is the starvation that the first B0 change removes.
+
+Least schedule_offset and link allowance
+----------------------------------------
+
+The grant of a match is shown in cycle G = T0+7, and the match reaches the
+quadrant at S = T0 + 8(D+1), so S = G + 8D + 1. The quadrant needs the cell
+present before S, which means its write index advances at edge S-1 at the
+latest. The eighth beat is written 3 edges after it is sampled, so it must be
+sampled by edge S-4 and driven by cycle S-5. With back-to-back beats the first
+beat is driven by cycle S-12 = G + 8D - 11. That leaves the line card and its
+link 8D - 11 cycles from the grant to the first beat, and this allowance must
+cover the grant's path to the link controller, the link in both directions and
+the line card's turnaround.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 22 24
+
+   * - D
+     - S - G (cycles)
+     - Link allowance (cycles)
+     - Last first-beat cycle
+     - Last eighth-beat cycle
+   * - 1
+     - 9
+     - -3
+     - no time
+     - no time
+   * - 2
+     - 17
+     - 5
+     - G+5
+     - G+12
+   * - 3
+     - 25
+     - 13
+     - G+13
+     - G+20
+   * - 4 (reset value)
+     - 33
+     - 21
+     - G+21
+     - G+28
+   * - 5
+     - 41
+     - 29
+     - G+29
+     - G+36
+   * - 6
+     - 49
+     - 37
+     - G+37
+     - G+44
+   * - 7
+     - 57
+     - 45
+     - G+45
+     - G+52
+
+D = 1 cannot work because the cell cannot be present even with no link at
+all. D = 2 leaves 5 cycles, less than the registers at the link controllers
+and one link crossing in each direction take, so the least offset is 3, which
+leaves 13 cycles. With ``STAGING_CELLS`` at 16 the largest offset is 15, which
+allows 109 cycles. You choose D so that its allowance covers the longest link
+in the fabric.
+
+A cell for the match of slot j arrives after grant j, and the slot of match
+j-D-1 started 7 cycles before that grant. A FIFO therefore holds
+at most D+1 cells if the line cards send only granted cells, and D+1 is at most
+``STAGING_CELLS``. At the sop of such a cell the difference of the indices is
+at most D-1, so the full test does not drop a granted cell.
+
+
+Ring
+====
+
+Configuration and status sit on a daisy-chained register ring on ``ring_clk``.
+The ring enters at the south, runs through the arbiter (hop 0), the quadrants
+from south to north (hops 1 to 4) and the top node (hop 5), and leaves at the
+south. Each node adds one register stage, so a message sampled at ``ring_in``
+at ring edge n is on ``ring_out`` in ring cycle n+5. The message format, the
+map and the outcome of each access are given in the interface specification.
+
+Configuration registers live in the ring domain and reach the core through a
+qualified transfer. The value is held while a toggle crosses through a two-flop
+synchronizer (``xbar_sync``), and the core loads all held values of the node
+when the synchronized toggle changes. The core also loads all held values once
+as a core reset ends. The toggle synchronizer and the core's record of the
+last toggle seen are not reset, so they keep running through a core reset. A
+write that meets the end of the reset is then loaded again when its toggle
+arrives, and the end of the reset itself does not look like a write.
+After a ring reset the held values return to their reset values and the node
+flips its toggle once, so the core loads the defaults. The core therefore
+agrees with the ring after a reset of either domain alone.
+
+Status flags are single-bit sticky flops in the core domain. Each is read
+through a separate two-flop synchronizer in the ring domain, and a write of one
+clears it through the same kind of qualified transfer with a held mask. The
+reserved late-cell bit (quadrant ``STATUS[16]``) reads 0 in A0. Its
+synchronizer, its read path and its clear pulse in the core must still exist as
+real cells, because B0 connects a spare flop to them. Each crossing is bounded
+by a ``set_max_delay`` of one core period with the hold check removed, and the
+ring period must be at least 5 core periods for the toggle scheme to see each
+write.
+
+
+Floorplan
+=========
+
+Outlines
+--------
+
+Each partition is a 2:3 rectangle, taller than wide, with west and east as
+the long edges. Its starting utilization is the synthesized cell area after
+scan replacement plus the SRAM area, divided by the core area. It is 46% for a
+quadrant and 52% for the arbiter, and it fixes the outlines at RTL freeze. For
+a 2:3 core of area A the width is the square root of A/1.5.
+
+The quadrant's cell area starts from its data flops and muxes. It has 7,392
+data flops (66 bits in each of 16 lane registers, 16 input line registers, 64
+stage 1 registers and 16 stage 2 registers) and 5,280 4:1 muxes. At 0.365 um2
+per SDFHx1 and 0.350 um2 per mux (two AO22x1 and an OR2x2) they take 4,540 um2,
+and control and buffers bring the estimate to about 5,100 um2. Each SRAM is
+8.36 x 28 um (234 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 14 16 16
+
+   * - Level (estimate)
+     - Cell area (um2)
+     - SRAM area (um2)
+     - Utilization
+     - Core area (um2)
+     - Core (um)
+   * - quadrant, 8-cell staging
+     - 5,100
+     - 3,745
+     - 46%
+     - 19,210
+     - 113 x 170
+   * - arbiter
+     - 3,000
+     - none
+     - 52%
+     - 5,766
+     - 62 x 93
+   * - quadrant, 16-cell staging
+     - 5,100
+     - 4,494
+     - 46%
+     - 20,886
+     - 118 x 177
+
+These figures are first estimates. The first synthesis replaces them, and the
+outline is set from the measured area at RTL freeze. At 16 cells the arbiter's
+delay line also doubles, by about 1,540 flops. You fill the table below from
+the first synthesis.
+
+.. list-table:: Measured at the first synthesis
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area after scan (um2)
+     - SRAM area (um2)
+     - Core (um)
+     - Utilization
+   * - quadrant
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - 3,745
+     - not yet set
+     - not yet measured
+   * - arbiter
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - none
+     - not yet set
+     - not yet measured
+   * - top (own)
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - none
+     - not yet set
+     - not yet measured
+
+Partitions
+----------
+
+In a quadrant the 16 SRAMs stand in four columns of four at the west side.
+They are mirrored (MY) so that their M4 pins face east, with channels of 5 to
+6 um between the columns for the write and read controllers and room for hold
+buffers (the SRAM needs 50 ps of hold at all corners). The mux field lies east
+of them, with the output registers by the east pins. M5 and M6 run over the
+SRAMs.
+
+The arbiter sits 10 um above the south die edge. That strip holds the top's
+port buffers for the 416 request and grant ports and the arbiter's clock tap.
+The request and grant registers lie along the arbiter's south pins, and the
+schedule output registers and the ring stage lie on its north side.
+
+Top
+---
+
+The top is one column of unrotated partitions. From north to south it holds
+``u_quadrant_in0_out0``, ``u_quadrant_in1_out0``, ``u_quadrant_in1_out1``,
+``u_quadrant_in0_out1`` and ``u_arbiter``. Rows 1 and 2 share outputs 0 to 15,
+and rows 3 and 4 share outputs 16 to 31, so both merge pairs are neighbors on
+the latency-bound egress side. Rows 2 and 3 share inputs 16 to 31. Only inputs
+0 to 15 span rows 1 to 4, on the ingress side, where a register stage costs no
+egress latency.
+
+Channels between partitions are 10 um (at most 12 um). A west strip holds the
+ingress registers and the long lines, and an east strip holds the merge and
+egress registers. Their first sizes are about 50 um and 35 um, to be set from
+the first global route. The die is then about 200 x 830 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Die dimension
+     - Parts (um)
+     - Sum (um)
+   * - width
+     - 50 + 113 + 35
+     - 198
+   * - height
+     - 10 + 93 + 10 + 4 x 170 + 3 x 10
+     - 823
+
+Ingress pins for inputs 0 to 7 face row 1, those for inputs 16 to 31 face rows
+2 and 3, and those for inputs 8 to 15 face row 4. Egress pins for outputs 0 to
+15 face rows 1 and 2, and those for outputs 16 to 31 face rows 3 and 4. The
+partitions route to M6. The top routes signals to M7, over the partitions too,
+and keeps M8 and M9 for supply.
+
+Pins per edge
+-------------
+
+The counts come from the port tables of the interface specification. Places
+are counted on alternate routing tracks (M4 and M5 at 0.048 um pitch, M6 and
+M7 at 0.064 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 34 8 20 16
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins
+     - Layers and places
+     - Use of places
+   * - quadrant
+     - west
+     - ``lane_in_valid``, ``lane_in_sop`` (16 each), ``lane_in_data`` (1,024)
+     - 1,056
+     - M4 and M6 on 170 um, 1,328 places on M6 alone
+     - 80% on M6 alone
+   * - quadrant
+     - east
+     - ``lane_out_valid``, ``lane_out_sop`` (16 each), ``lane_out_data``
+       (1,024)
+     - 1,056
+     - M4 and M6 on 170 um, 3,098 places
+     - 34%
+   * - quadrant
+     - south
+     - clocks and resets (4), schedule (81), ring (92), scan (21)
+     - 198
+     - M5 on 113 um, 1,177 places
+     - 17%
+   * - arbiter
+     - south
+     - clocks and resets (4), request (224), grant (192), ring (92), scan (17)
+     - 529
+     - M5 on 62 um, 645 places
+     - 82%
+   * - arbiter
+     - north
+     - schedule (193)
+     - 193
+     - M5 on 62 um, 645 places
+     - 30%
+   * - top
+     - west
+     - ingress (2,112), of which 528 face row 1, 1,056 rows 2 and 3, 528 row 4
+     - 2,112
+     - M4 and M6 on 830 um, 6,484 places on M6
+     - 33% on M6
+   * - top
+     - east
+     - egress (2,112), of which 1,056 face rows 1 and 2 and 1,056 rows 3 and 4
+     - 2,112
+     - M4 and M6 on 830 um, 6,484 places on M6
+     - 33% on M6
+   * - top
+     - south
+     - clocks and resets (4), request and grant (416, under the arbiter),
+       ring (92), scan (115)
+     - 627
+     - M5 and M7 on 200 um, 1,129 places under the arbiter
+     - 37% under the arbiter
+
+In all a quadrant has 2,310 pins, the arbiter 722 and the top 4,851. No level
+has a pin on its north edge except the arbiter. The quadrant's west
+edge gets its places on M6, because the SRAM columns block M4 along part of it.
+The arbiter's south edge is the densest in the design. Its pins fit on
+alternate M5 tracks, less what the supply straps cover, and the floorplan may
+put the rest on the other M5 tracks.
+
+
+Port budgets
+============
+
+The partition budgets are derived from the top's port budgets and the
+placement above. The budgets count from the mean clock arrival at the level's
+registers, and the top balances the partition clock taps to the insertion delay
+of each partition's timing view, so the levels' references line up. Inside a
+level a path from a port gets the period less the outside budget and the 30 ps
+uncertainty. Minimum delays are 0. Each port at each level has the driver
+``BUFx4_ASAP7_75t_L`` and a load of 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 10 50
+
+   * - Level
+     - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Reason
+   * - top
+     - ``ingress_*`` (input)
+     - 450
+     - 520
+     - requirement, with the ingress register at the west pin
+   * - top
+     - ``egress_*`` (output)
+     - 500
+     - 470
+     - requirement, with the egress register at the east pin
+   * - top
+     - ``request_*`` (input), ``grant_*`` (output)
+     - 650
+     - 320
+     - requirement, because the link controllers sit at the far die edges
+       beside the SerDes
+   * - top
+     - ``core_rst_n`` (input)
+     - 500
+     - 470
+     - set here, with ``core_reset_pipe`` at the south pin
+   * - arbiter
+     - ``request_*`` (input)
+     - 680
+     - 290
+     - the top's 650 ps plus about 30 ps for the top's port buffer and the
+       wire across the 10 um strip, with the request register at the pin
+   * - arbiter
+     - ``grant_*`` (output)
+     - 680
+     - 290
+     - the same path in the other direction
+   * - arbiter
+     - ``schedule_*`` (output)
+     - 600
+     - 370
+     - the top's wire of about 180 um over row 4 to T1, while the arbiter
+       keeps only clock to output of its north registers
+   * - quadrant
+     - ``lane_in_*`` (input)
+     - 500
+     - 470
+     - the top's line register drives up to about 350 um of long line, and
+       the quadrant's lane register sits at the pin
+   * - quadrant
+     - ``lane_out_*`` (output)
+     - 600
+     - 370
+     - the top's wire along the east strip to the merge logic and egress
+       register, while the quadrant keeps only clock to output
+   * - quadrant
+     - ``schedule_*`` (input)
+     - 300
+     - 670
+     - T3 sits in the channel below the quadrant, so the outside path is
+       short, and the select decode, present test and read index update
+       inside need the time
+   * - quadrant, arbiter
+     - ``core_rst_n`` (input)
+     - 600
+     - 370
+     - ``core_reset_pipe`` in the south strip drives all partitions up the
+       column, and the partition registers the pin at once
+   * - all
+     - ``ring_*``, ``ring_rst_n``
+     - 40% of 10 ns
+     - 5,970
+     - requirement at the top, taken unchanged by the partitions
+   * - all (``shift``)
+     - ``scan_in``, ``scan_out``
+     - 40% of 10 ns
+     - 5,970
+     - set here for scan shift at 100 MHz
+
+The ring and scan budgets are not a strict split. Two neighbors each claim
+60% of the ring period, and the top's wire from its pin to a partition pin
+has no separate share. This holds because each ring output comes straight
+from a register and the wires are a few hundred picoseconds at most, and the
+top's flat timing checks each hop.
+
+
+Clocking
+========
+
+Both clocks enter at the south edge. The top builds a trunk up the column with
+a tap in each channel to each partition's clock pin, which sits at the middle of
+the partition's south edge. The arbiter's tap sits in the 10 um strip below it.
+The taps are balanced to the insertion delay that each partition's timing view
+gives. The top's registers hang on branches in the strips, and the SRAM
+clock pins join the register tree of their partition.
+
+Clock gates are ICG cells behind ``xbar_clock_gate`` (see Clock gating). Each
+crossing between ``core_clk`` and ``ring_clk`` uses ``xbar_sync`` or the
+qualified transfer, and its timing exception is a ``set_max_delay`` of one core
+period, written with its reason in the constraints.
+
+
+Power and IR drop
+=================
+
+A partition has M1 rails and M5 and M6 straps, and the SRAM supply pins (M4)
+are tied through M5. Its supply pins are its M6 straps. The top lays M7 straps
+onto them and an M8 and M9 mesh above. The slice is fed from the fabric chip's
+bump array, with a VDD and a VSS bump at most 50 um apart and one bump over
+each SRAM field. Each bump is given to sign-off as source points along the M9
+straps under its pad.
+
+A partition's drop adds to the top's drop at its supply pins, so the 3% per
+rail is split between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Static IR drop
+     - Reason
+   * - top (``xbar_slice``)
+     - 2.5%
+     - long M8 and M9 paths from the bumps across SRAM fields
+   * - each partition
+     - 0.5%
+     - short paths from its M6 pins to the rails
+   * - total per rail
+     - 3.0%
+     - requirement
+
+Each two-port SRAM counts 1.5 mW in all (``power.macro_mw``). The kit's SRAM
+Liberty adds clock energy of about 5.4 mW per macro at 1 GHz (2 clocks at
+2.69 pJ each) and 129 uW of leakage. The flow therefore reads the SRAM through
+a Liberty copy, made at build time, whose internal power and leakage are zero,
+so that 1.5 mW is its whole figure. The 16 SRAMs of a quadrant then draw 24 mW,
+or 1.25 W/mm2 averaged over the quadrant's core, and the four quadrants draw
+96 mW. The logic's share comes from the workload's activity and is measured at
+the first routed run.
+
+
+Scan
+====
+
+Full scan uses SDFHx1, which has only a QN output, so the data inverts at each
+flop along a chain. The project's odb script swaps the flops and stitches
+the chains by location. Each chain holds one clock domain and at most about
+1,000 flops, and no chain ends on a synchronizer's first stage. The partitions'
+scan ports stand in the RTL, and the top brings each chain out on separate
+``scan_in`` and ``scan_out`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 14 20 20
+
+   * - Level
+     - Core flops (estimate)
+     - ``core_clk`` chains
+     - ``ring_clk`` chains
+     - Flops per core chain (estimate)
+     - Top pins ``scan_in``, ``scan_out``
+   * - quadrant (each)
+     - 8,600
+     - 9 (chains 0 to 8)
+     - 1 (chain 9)
+     - 960
+     - [9:0], [19:10], [29:20], [39:30] in row order 1 to 4
+   * - arbiter
+     - 5,900
+     - 7 (chains 0 to 6)
+     - 1 (chain 7)
+     - 840
+     - [47:40]
+   * - top (own)
+     - 7,700
+     - 8 (chains 0 to 7)
+     - 1 (chain 8)
+     - 960
+     - [56:48], with 56 the ring chain
+
+The quadrant's estimate is its 7,392 data flops, about 1,200 control flops and
+70 spare flops. The arbiter's is the matrix and snapshot (2,048), the grant
+results (1,024), the delay line (1,544), pointers, matches and pin registers.
+The top's is its ingress, line and egress registers (6,400), the schedule
+pipeline and its spare flops. These counts include no margin for a 16-cell
+staging depth, which would put about 1,050 flops in each arbiter core chain.
+If you raise the staging depth, add a core chain to the arbiter. With the 57
+chains the top has 57 ``scan_in`` pins, 57 ``scan_out`` pins and
+``scan_en``.
+
+
+Spares
+======
+
+Each level holds spares of at least 2% of its instances, in groups of 20 cells.
+A group holds two each of NAND2, NOR2, INV, AND2, OR2, AOI22, OAI21, OA21 and
+BUF, and two SDFHx1. Gate inputs are tied off. The spare flops sit on a
+``core_clk`` leaf and in a scan chain. The flow writes a record of all spares
+with its cell and location.
+
+The groups sit on a grid no coarser than 28 um. The farthest point of a 28 um
+square from its center is 28/sqrt(2), or 19.8 um, so every point of the core is
+within 20 um of a group. A group whose grid point falls on an SRAM goes to the
+nearest SRAM channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 12 12 12
+
+   * - Level
+     - Area covered
+     - Grid
+     - Groups
+     - Cells
+     - Share (estimate)
+   * - quadrant
+     - 113 x 170 um core
+     - 5 x 7 (22.6 x 24.3 um)
+     - 35
+     - 700
+     - 2.9%
+   * - arbiter
+     - 62 x 93 um core
+     - 4 x 5 (15.5 x 18.6 um)
+     - 20
+     - 400
+     - 2.1%
+   * - top
+     - strips, channels, and the area beside and below the arbiter
+     - 28 um or finer
+     - about 150
+     - about 3,000
+     - about 30%
+
+In the quadrant the distance rule sets the count. In the arbiter the 2% rule
+does, because a 3 x 4 grid of 12 groups would meet the distance alone. In the
+top the distance rule dominates, because the strips are long and narrow. Each
+strip needs two columns of 30 groups, the four channels about 5 groups each,
+and the area beside and below the arbiter about 13. Those 3,000 cells take only
+about 320 um2, but they are about 30% of the top's estimate of 10,000 cells.
+
+
+B0 design-in
+============
+
+B0 is a metal-only change scripted on the routed A0 databases. Its RTL is a
+patch, and it has separate sign-off configurations that keep placement and base
+layers frozen. No instance is added, moved, resized or changed in threshold
+voltage, and the A0 and B0 GDS must compare equal on all device layers. Each
+change is proved equivalent to the changed RTL. The top changes only by the new
+partition views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 28 14
+
+   * - Level
+     - Change
+     - Spare gates
+     - Limit
+   * - arbiter
+     - ``pointer_advance`` is re-driven from ``accept_phase`` and
+       ``first_iteration``, both registers in A0, so that the pointers move
+       only on an accept in the first iteration
+     - one AND2, and up to three BUF if the new driver needs them, so under 5
+     - 30
+   * - quadrant
+     - each lane valid moves from ``lane_scheduled`` to ``lane_read`` in metal
+       alone, and a sticky late-cell flag is built in a spare flop and
+       connected to the reserved ``STATUS[16]`` synchronizer in place of its
+       tie-off
+     - 8 AOI22 and 7 two-input gates combine the 16 late events
+       (``lane_scheduled`` and not ``lane_read``), and up to 3 gates hold and
+       clear the flag, about 18 in all
+     - 30
+
+The late-cell flag is cleared by the core reset and by the clear pulse that a
+write of one to ``STATUS[16]`` already produces in A0. Its flop is a spare
+SDFHx1 that is already on a ``core_clk`` leaf and in a scan chain. A0 must
+therefore keep ``lane_scheduled`` and ``lane_read`` as separate registers in
+each read controller, the nets ``accept_phase``, ``first_iteration`` and
+``pointer_advance``, and the reserved status path as real cells.
+
+
+Estimates
+=========
+
+The SRAM Liberty is typical only, so treat any timing figure on a path through
+an SRAM as an estimate, taken with a 10% derate. The same holds for all power
+and IR figures, since each SRAM counts as a fixed 1.5 mW. Areas, outlines, flop
+counts per chain and spare counts in this document are first estimates until
+the first synthesis gives the measured figures in the table under Outlines.
