@@ -1,0 +1,536 @@
+// Line card models for all inputs
+
+module xbar_line_cards
+  import xbar_pkg::*;
+  import xbar_bench_pkg::*;
+(
+  input  logic                       core_clk,
+  input  longint                     cycle,
+  input  logic [PORTS-1:0]           grant_valid,
+  input  logic [PORTS*PORT_BITS-1:0] grant_output,
+  input  int                         grant_offset,
+  output logic [PORTS-1:0]           ingress_valid,
+  output logic [PORTS-1:0]           ingress_sop,
+  output logic [PORTS*BEAT_BITS-1:0] ingress_data,
+  output logic [PORTS-1:0]           request_valid,
+  output logic [PORTS-1:0]           request_set,
+  output logic [PORTS*PORT_BITS-1:0] request_output
+);
+
+  localparam int QUEUE_DEPTH = 64;
+  localparam int HISTORY = 4;
+
+  typedef struct packed {
+    longint start;
+    longint grant_cycle;
+    int     destination;
+    int     offset;
+    int     kind;
+    int     sequence_number;
+    int     length;
+    bit     without_sop;
+  } cell_t;
+
+  // controls set by the test
+  bit active;
+  longint slot_origin;
+  int delay_min;
+  int delay_max;
+  int gap_percent;
+  int traffic_permille;
+  int burst_max;
+  int queue_cap [PORTS];
+  int set_cap;
+  bit junk_in_reset;
+  bit traffic_on [PORTS];
+  logic [PORTS-1:0] output_allow [PORTS];
+  bit backlog [PORTS];
+  logic [PORTS-1:0] backlog_mask [PORTS];
+  bit late_next [PORTS];
+  int late_extra [PORTS];
+
+  // request state
+  int ungranted [PORTS][PORTS];
+  logic [PORTS-1:0] sent_bits [PORTS];
+  logic [PORTS-1:0] snapshot_bits [PORTS][HISTORY];
+  longint snapshot_tag [HISTORY];
+  int window_sets [PORTS];
+  int clear_start [PORTS];
+  longint drain_until [PORTS];
+  bit draining [PORTS];
+
+  // core reset tracking
+  bit in_reset;
+  longint reset_release_edge;
+  longint reset_edges [$];
+
+  // forced messages for boundary tests
+  bit forced_pending [PORTS];
+  bit forced_set [PORTS];
+  int forced_output [PORTS];
+
+  // grant latency probes
+  bit probe_armed [PORTS][PORTS];
+  bit probe_driven [PORTS][PORTS];
+  longint probe_cycle [PORTS][PORTS];
+  int grant_latency_max;
+  int grant_latency_min;
+  int probes_granted;
+
+  // transmit queues
+  cell_t send_queue [PORTS][QUEUE_DEPTH];
+  int queue_head [PORTS];
+  int queue_count [PORTS];
+  bit sending [PORTS];
+  cell_t current [PORTS];
+  int current_beat [PORTS];
+  int sequence_counter [PORTS];
+
+  // statistics
+  int errors;
+  int grants_seen;
+  int cells_sent [3];
+  longint granted_end [$];
+  longint granted_cycle [$];
+  int granted_kind [$];
+
+  longint unsigned random_state;
+
+  function automatic longint unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int history_slot(input longint index);
+    return int'(((index % HISTORY) + HISTORY) % HISTORY);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) return 0;
+    return int'(next_random() % longint'(limit));
+  endfunction
+
+  task automatic line_error(input string text);
+    errors++;
+    if (errors <= 20) $display("LINE CARD ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  initial begin
+    active = 1'b0;
+    slot_origin = 0;
+    delay_min = 1;
+    delay_max = 13;
+    gap_percent = 0;
+    traffic_permille = 0;
+    burst_max = 1;
+    set_cap = 2;
+    junk_in_reset = 1'b0;
+    in_reset = 1'b0;
+    reset_release_edge = 0;
+    grant_latency_max = 0;
+    grant_latency_min = 1000000;
+    probes_granted = 0;
+    errors = 0;
+    grants_seen = 0;
+    random_state = 64'h2545f4914f6cdd1d;
+    for (int k = 0; k < 3; k++) cells_sent[k] = 0;
+    for (int k = 0; k < HISTORY; k++) snapshot_tag[k] = -1;
+    for (int i = 0; i < PORTS; i++) begin
+      traffic_on[i] = 1'b0;
+      queue_cap[i] = 8;
+      output_allow[i] = '1;
+      backlog[i] = 1'b0;
+      backlog_mask[i] = '0;
+      late_next[i] = 1'b0;
+      late_extra[i] = 0;
+      sent_bits[i] = '0;
+      window_sets[i] = 0;
+      clear_start[i] = 0;
+      drain_until[i] = 0;
+      draining[i] = 1'b0;
+      forced_pending[i] = 1'b0;
+      forced_set[i] = 1'b0;
+      forced_output[i] = 0;
+      queue_head[i] = 0;
+      queue_count[i] = 0;
+      sending[i] = 1'b0;
+      current_beat[i] = 0;
+      sequence_counter[i] = 1;
+      for (int k = 0; k < HISTORY; k++) snapshot_bits[i][k] = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        ungranted[i][o] = 0;
+        probe_armed[i][o] = 1'b0;
+        probe_driven[i][o] = 1'b0;
+        probe_cycle[i][o] = 0;
+      end
+    end
+    ingress_valid = '0;
+    ingress_sop = '0;
+    ingress_data = '0;
+    request_valid = '0;
+    request_set = '0;
+    request_output = '0;
+  end
+
+  // seed the traffic generator
+  task automatic seed(input int value);
+    random_state = 64'h2545f4914f6cdd1d ^ (longint'(value) * 64'h9e3779b97f4a7c15);
+    if (random_state == 0) random_state = 1;
+  endtask
+
+  // add cells for one output
+  task automatic add_cells(input int source, input int destination, input int count);
+    ungranted[source][destination] += count;
+  endtask
+
+  // add one cell and time its request for the grant latency figure
+  task automatic add_probe(input int source, input int destination);
+    ungranted[source][destination] += 1;
+    probe_armed[source][destination] = 1'b1;
+    probe_driven[source][destination] = 1'b0;
+  endtask
+
+  // send cells that no grant asked for
+  task automatic send_unrequested(input int source, input int destination, input int count);
+    cell_t queued;
+    for (int k = 0; k < count; k++) begin
+      queued.start = cycle;
+      queued.grant_cycle = 0;
+      queued.destination = destination;
+      queued.offset = 0;
+      queued.kind = KIND_UNREQUESTED;
+      queued.sequence_number = 0;
+      queued.length = CELL_BEATS;
+      queued.without_sop = 1'b0;
+      push_cell(source, queued);
+    end
+  endtask
+
+  // send a cell cut short, then stray beats that carry no sop
+  task automatic send_fragment(input int source, input int destination, input int beats, input int stray_beats);
+    cell_t queued;
+    queued.start = cycle;
+    queued.grant_cycle = 0;
+    queued.destination = destination;
+    queued.offset = 0;
+    queued.kind = KIND_UNREQUESTED;
+    queued.sequence_number = 0;
+    queued.length = beats;
+    queued.without_sop = 1'b0;
+    push_cell(source, queued);
+    queued.length = stray_beats;
+    queued.without_sop = 1'b1;
+    push_cell(source, queued);
+  endtask
+
+  // drive one message in the next cycle regardless of the last-cell rule
+  task automatic force_message(input int source, input bit set, input int destination);
+    forced_pending[source] = 1'b1;
+    forced_set[source] = set;
+    forced_output[source] = destination;
+  endtask
+
+  // core reset asserted: messages from now on are lost
+  task automatic reset_begin(input longint first_reset_edge);
+    in_reset = 1'b1;
+    reset_release_edge = 64'h7fff_ffff_ffff;
+    reset_edges.push_back(first_reset_edge);
+  endtask
+
+  // core reset released at edge R: messages driven from cycle R+1 on are accepted
+  task automatic reset_release(input longint release_edge);
+    reset_release_edge = release_edge;
+    slot_origin = release_edge + 2;
+  endtask
+
+  task automatic push_cell(input int source, input cell_t queued);
+    int slot;
+    if (queue_count[source] >= QUEUE_DEPTH) begin
+      line_error($sformatf("transmit queue of input %0d overflows", source));
+      return;
+    end
+    slot = (queue_head[source] + queue_count[source]) % QUEUE_DEPTH;
+    send_queue[source][slot] = queued;
+    queue_count[source]++;
+  endtask
+
+  function automatic int total_ungranted(input int source);
+    int total;
+    total = 0;
+    for (int o = 0; o < PORTS; o++) total += ungranted[source][o];
+    return total;
+  endfunction
+
+  // cells whose delivery the scoreboard must see by the end of the run
+  function automatic int expected_deliveries();
+    int count;
+    bit excused;
+    count = 0;
+    for (int k = 0; k < granted_end.size(); k++) begin
+      excused = granted_kind[k] != KIND_GRANTED;
+      foreach (reset_edges[r]) begin
+        if (granted_cycle[k] < reset_edges[r] && reset_edges[r] <= granted_end[k]) excused = 1'b1;
+      end
+      if (!excused) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int late_cells_granted();
+    int count;
+    count = 0;
+    for (int k = 0; k < granted_kind.size(); k++) begin
+      if (granted_kind[k] == KIND_LATE) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit idle();
+    for (int i = 0; i < PORTS; i++) begin
+      if (sending[i] || queue_count[i] != 0 || backlog[i] || draining[i]) return 1'b0;
+      if (total_ungranted(i) != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // stop generating traffic; a backlogged card keeps cells for every grant until its bits are down
+  task automatic stop_traffic();
+    for (int i = 0; i < PORTS; i++) begin
+      traffic_on[i] = 1'b0;
+      if (backlog[i]) begin
+        draining[i] = 1'b1;
+        drain_until[i] = 64'h7fff_ffff_ffff;
+      end
+      backlog[i] = 1'b0;
+    end
+  endtask
+
+  // end the drain two slots after the last backlog bit is cleared
+  task automatic follow_drain(input int source);
+    if (!draining[source]) return;
+    if (drain_until[source] == 64'h7fff_ffff_ffff && (sent_bits[source] & backlog_mask[source]) == '0) begin
+      drain_until[source] = cycle + 24;
+    end
+    if (cycle > drain_until[source]) begin
+      draining[source] = 1'b0;
+      backlog_mask[source] = '0;
+    end
+  endtask
+
+  // grant seen in this cycle
+  task automatic take_grant(input int source, input int destination);
+    cell_t queued;
+    int allowance;
+    int delay;
+    int latency;
+    grants_seen++;
+    if (!(backlog[source] || draining[source]) || !backlog_mask[source][destination]) begin
+      if (ungranted[source][destination] <= 0) begin
+        line_error($sformatf("grant without a cell: input %0d output %0d", source, destination));
+      end else begin
+        ungranted[source][destination]--;
+      end
+    end
+    if (probe_armed[source][destination]) begin
+      probe_armed[source][destination] = 1'b0;
+      if (probe_driven[source][destination]) begin
+        latency = int'(cycle - probe_cycle[source][destination]);
+        probes_granted++;
+        if (latency > grant_latency_max) grant_latency_max = latency;
+        if (latency < grant_latency_min) grant_latency_min = latency;
+      end
+    end
+    allowance = 8 * grant_offset - 11;
+    queued.grant_cycle = cycle;
+    queued.destination = destination;
+    queued.offset = grant_offset;
+    queued.sequence_number = sequence_counter[source];
+    queued.length = CELL_BEATS;
+    queued.without_sop = 1'b0;
+    sequence_counter[source]++;
+    if (late_next[source]) begin
+      late_next[source] = 1'b0;
+      queued.kind = KIND_LATE;
+      queued.start = cycle + allowance + late_extra[source];
+    end else begin
+      queued.kind = KIND_GRANTED;
+      delay = delay_min;
+      if (delay_max > allowance) begin
+        delay = delay_min + random_below(allowance - delay_min + 1);
+      end else if (delay_max > delay_min) begin
+        delay = delay_min + random_below(delay_max - delay_min + 1);
+      end
+      queued.start = cycle + delay;
+    end
+    push_cell(source, queued);
+    granted_cycle.push_back(cycle);
+    granted_end.push_back(cycle + 8 * grant_offset + 13);
+    granted_kind.push_back(queued.kind);
+  endtask
+
+  // random arrivals
+  task automatic generate_traffic(input int source);
+    int destination;
+    int burst;
+    int tries;
+    if (!traffic_on[source] || output_allow[source] == '0) return;
+    if (random_below(1000) >= traffic_permille) return;
+    burst = 1 + random_below(burst_max);
+    if (total_ungranted(source) + burst > queue_cap[source]) return;
+    tries = 0;
+    destination = random_below(PORTS);
+    while (!output_allow[source][destination] && tries < 64) begin
+      destination = random_below(PORTS);
+      tries++;
+    end
+    if (output_allow[source][destination]) ungranted[source][destination] += burst;
+  endtask
+
+  // request message under the last-cell rule
+  task automatic choose_message(input int source, output bit valid, output bit set, output int destination);
+    longint snapshot_edge;
+    longint snapshot_index;
+    logic [PORTS-1:0] previous;
+    logic [PORTS-1:0] older;
+    logic [PORTS-1:0] desired;
+    logic [PORTS-1:0] clears;
+    logic [PORTS-1:0] sets;
+    bit early;
+    int unknown;
+    int o;
+    valid = 1'b0;
+    set = 1'b0;
+    destination = 0;
+    snapshot_edge = cycle + 3 + ((slot_origin - (cycle + 3)) % 8 + 8) % 8;
+    snapshot_index = (snapshot_edge - slot_origin) / 8;
+    early = (cycle == snapshot_edge - 10);
+    previous = (snapshot_tag[history_slot(snapshot_index - 1)] == snapshot_index - 1) ? snapshot_bits[source][history_slot(snapshot_index - 1)] : '0;
+    older = (snapshot_tag[history_slot(snapshot_index - 2)] == snapshot_index - 2) ? snapshot_bits[source][history_slot(snapshot_index - 2)] : '0;
+    if (early) window_sets[source] = 0;
+    for (int d = 0; d < PORTS; d++) begin
+      unknown = int'(previous[d]) + (early ? int'(older[d]) : 0);
+      if (backlog[source] && backlog_mask[source][d]) desired[d] = 1'b1;
+      else desired[d] = (ungranted[source][d] - unknown) >= 1;
+    end
+    clears = sent_bits[source] & ~desired;
+    sets = desired & ~sent_bits[source];
+    if (early) clears = '0;
+    if (!backlog[source] && window_sets[source] >= set_cap) sets = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      o = (clear_start[source] + k) % PORTS;
+      if (!valid && clears[o]) begin
+        valid = 1'b1;
+        set = 1'b0;
+        destination = o;
+      end
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      o = (clear_start[source] + k) % PORTS;
+      if (!valid && sets[o]) begin
+        valid = 1'b1;
+        set = 1'b1;
+        destination = o;
+        window_sets[source]++;
+      end
+    end
+    clear_start[source] = (clear_start[source] + 7) % PORTS;
+    if (valid) begin
+      sent_bits[source][destination] = set;
+      if (set && probe_armed[source][destination] && !probe_driven[source][destination]) begin
+        probe_driven[source][destination] = 1'b1;
+        probe_cycle[source][destination] = cycle;
+      end
+    end
+
+    // close the window: the matrix bit for this snapshot is now fixed
+    if (cycle == snapshot_edge - 3) begin
+      if ((sent_bits[source] & ~desired & ~(draining[source] ? backlog_mask[source] : '0)) != '0) begin
+        line_error($sformatf("input %0d could not clear its request bits in time", source));
+      end
+      snapshot_bits[source][history_slot(snapshot_index)] = sent_bits[source];
+      if (source == PORTS - 1) snapshot_tag[history_slot(snapshot_index)] = snapshot_index;
+    end
+  endtask
+
+  // one beat of the ingress link
+  task automatic drive_beat(input int source, output bit valid, output bit sop, output logic [BEAT_BITS-1:0] data);
+    longint deadline;
+    valid = 1'b0;
+    sop = next_random() % 4 == 0;
+    data = {next_random()};
+    if (!sending[source] && queue_count[source] != 0 && send_queue[source][queue_head[source]].start <= cycle) begin
+      current[source] = send_queue[source][queue_head[source]];
+      queue_head[source] = (queue_head[source] + 1) % QUEUE_DEPTH;
+      queue_count[source]--;
+      sending[source] = 1'b1;
+      current_beat[source] = 0;
+      if (current[source].kind == KIND_GRANTED && cycle > current[source].grant_cycle + 8 * current[source].offset - 11) begin
+        line_error($sformatf("input %0d starts its cell past the link allowance", source));
+      end
+      if (!current[source].without_sop) cells_sent[current[source].kind]++;
+    end
+    if (!sending[source]) return;
+    deadline = current[source].grant_cycle + 8 * current[source].offset - 4;
+    if (current_beat[source] > 0 && current[source].kind == KIND_GRANTED && queue_count[source] == 0
+        && cycle + (CELL_BEATS - current_beat[source]) <= deadline && random_below(100) < gap_percent) begin
+      return;
+    end
+    valid = 1'b1;
+    sop = current_beat[source] == 0 && !current[source].without_sop;
+    data = cell_word(source, current[source].destination, current[source].kind, current[source].offset,
+                     current[source].grant_cycle, current[source].sequence_number, current_beat[source]);
+    current_beat[source]++;
+    if (current_beat[source] == current[source].length) sending[source] = 1'b0;
+  endtask
+
+  // every cycle, halfway through
+  always @(negedge core_clk) begin
+    bit message_valid;
+    bit message_set;
+    int message_output;
+    bit beat_valid;
+    bit beat_sop;
+    logic [BEAT_BITS-1:0] beat_data;
+    if (in_reset && cycle >= reset_release_edge + 1) begin
+      in_reset = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        sent_bits[i] = '0;
+        window_sets[i] = 0;
+        for (int k = 0; k < HISTORY; k++) snapshot_bits[i][k] = '0;
+      end
+      for (int k = 0; k < HISTORY; k++) snapshot_tag[k] = -1;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      if (active && grant_valid[i]) take_grant(i, int'(grant_output[i*PORT_BITS +: PORT_BITS]));
+      if (active) generate_traffic(i);
+      follow_drain(i);
+      message_valid = 1'b0;
+      message_set = 1'b0;
+      message_output = random_below(PORTS);
+      if (forced_pending[i]) begin
+        forced_pending[i] = 1'b0;
+        message_valid = 1'b1;
+        message_set = forced_set[i];
+        message_output = forced_output[i];
+      end else if (in_reset) begin
+        if (junk_in_reset && !backlog[i] && ungranted[i][message_output] == 0) begin
+          message_valid = random_below(2) == 0;
+          message_set = 1'b1;
+        end
+      end else if (active) begin
+        choose_message(i, message_valid, message_set, message_output);
+      end
+      if (!message_valid) message_set = random_below(2) == 0;
+      request_valid[i] = message_valid;
+      request_set[i] = message_set;
+      request_output[i*PORT_BITS +: PORT_BITS] = PORT_BITS'(message_output);
+      drive_beat(i, beat_valid, beat_sop, beat_data);
+      ingress_valid[i] = beat_valid;
+      ingress_sop[i] = beat_sop;
+      ingress_data[i*BEAT_BITS +: BEAT_BITS] = beat_data;
+    end
+  end
+
+endmodule

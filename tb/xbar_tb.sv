@@ -1,0 +1,975 @@
+// Slice testbench
+
+module xbar_tb;
+
+  import xbar_pkg::*;
+  import xbar_bench_pkg::*;
+
+  localparam int HOP_QUADRANT_IN0_OUT1 = 1;
+  localparam int HOP_QUADRANT_IN1_OUT1 = 2;
+  localparam int HOP_QUADRANT_IN1_OUT0 = 3;
+  localparam int HOP_QUADRANT_IN0_OUT0 = 4;
+  localparam int HOP_TOP = 5;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
+  localparam logic [7:0] ADDRESS_OFFSET = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h00;
+  localparam logic [7:0] ADDRESS_IDENT = 8'h00;
+  localparam real RING_PERIOD = 10.0;
+  localparam real WATCHDOG_NS = 60000.0;
+
+  // run settings
+  real core_period;
+  string test_name;
+  int seed;
+  bit revision_b0;
+  int errors;
+  int offset;
+  longint cycle;
+  longint slot_origin;
+
+  // clocks, resets and scan
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [SLICE_CHAINS-1:0] scan_in;
+  logic [SLICE_CHAINS-1:0] scan_out;
+
+  // slice ports
+  logic [PORTS-1:0] ingress_valid;
+  logic [PORTS-1:0] ingress_sop;
+  logic [PORTS*BEAT_BITS-1:0] ingress_data;
+  logic [PORTS-1:0] egress_valid;
+  logic [PORTS-1:0] egress_sop;
+  logic [PORTS*BEAT_BITS-1:0] egress_data;
+  logic [PORTS-1:0] request_valid;
+  logic [PORTS-1:0] request_set;
+  logic [PORTS*PORT_BITS-1:0] request_output;
+  logic [PORTS-1:0] grant_valid;
+  logic [PORTS*PORT_BITS-1:0] grant_output;
+  logic ring_in_valid;
+  logic ring_in_write;
+  logic [RING_HOP_BITS-1:0] ring_in_hop;
+  logic [RING_ADDRESS_BITS-1:0] ring_in_address;
+  logic [RING_DATA_BITS-1:0] ring_in_data;
+  logic ring_in_ack;
+  logic ring_out_valid;
+  logic ring_out_write;
+  logic [RING_HOP_BITS-1:0] ring_out_hop;
+  logic [RING_ADDRESS_BITS-1:0] ring_out_address;
+  logic [RING_DATA_BITS-1:0] ring_out_data;
+  logic ring_out_ack;
+
+  // model outputs
+  logic [PORTS-1:0] model_grant_valid;
+  logic [PORTS*PORT_BITS-1:0] model_grant_output;
+  logic model_grant_uncertain;
+  int model_grant_offset;
+  logic [PORTS-1:0] model_egress_valid;
+  logic [PORTS-1:0] model_egress_sop;
+  logic [PORTS*BEAT_BITS-1:0] model_egress_data;
+  logic [PORTS-1:0] model_egress_data_known;
+  logic model_ring_out_valid;
+  logic model_ring_out_write;
+  logic [RING_HOP_BITS-1:0] model_ring_out_hop;
+  logic [RING_ADDRESS_BITS-1:0] model_ring_out_address;
+  logic [RING_DATA_BITS-1:0] model_ring_out_data;
+  logic model_ring_out_ack;
+  logic model_ring_fields_known;
+  logic model_ring_ack_known;
+  logic model_ring_data_known;
+  logic model_core_ready;
+  logic model_ring_ready;
+  int model_errors;
+  int model_settled_enabled;
+  int model_settled_idle;
+  logic [PORTS-1:0] observed_grant_valid;
+
+  xbar_slice dut (
+    .core_clk         (core_clk),
+    .ring_clk         (ring_clk),
+    .core_rst_n       (core_rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .ingress_valid    (ingress_valid),
+    .ingress_sop      (ingress_sop),
+    .ingress_data     (ingress_data),
+    .egress_valid     (egress_valid),
+    .egress_sop       (egress_sop),
+    .egress_data      (egress_data),
+    .request_valid    (request_valid),
+    .request_set      (request_set),
+    .request_output   (request_output),
+    .grant_valid      (grant_valid),
+    .grant_output     (grant_output),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_write    (ring_in_write),
+    .ring_in_hop      (ring_in_hop),
+    .ring_in_address  (ring_in_address),
+    .ring_in_data     (ring_in_data),
+    .ring_in_ack      (ring_in_ack),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_write   (ring_out_write),
+    .ring_out_hop     (ring_out_hop),
+    .ring_out_address (ring_out_address),
+    .ring_out_data    (ring_out_data),
+    .ring_out_ack     (ring_out_ack),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  xbar_model model (
+    .core_clk             (core_clk),
+    .ring_clk             (ring_clk),
+    .core_rst_n           (core_rst_n),
+    .ring_rst_n           (ring_rst_n),
+    .ingress_valid        (ingress_valid),
+    .ingress_sop          (ingress_sop),
+    .ingress_data         (ingress_data),
+    .request_valid        (request_valid),
+    .request_set          (request_set),
+    .request_output       (request_output),
+    .ring_in_valid        (ring_in_valid),
+    .ring_in_write        (ring_in_write),
+    .ring_in_hop          (ring_in_hop),
+    .ring_in_address      (ring_in_address),
+    .ring_in_data         (ring_in_data),
+    .ring_in_ack          (ring_in_ack),
+    .observed_grant_valid (observed_grant_valid),
+    .grant_valid          (model_grant_valid),
+    .grant_output         (model_grant_output),
+    .grant_uncertain      (model_grant_uncertain),
+    .grant_offset         (model_grant_offset),
+    .egress_valid         (model_egress_valid),
+    .egress_sop           (model_egress_sop),
+    .egress_data          (model_egress_data),
+    .egress_data_known    (model_egress_data_known),
+    .ring_out_valid       (model_ring_out_valid),
+    .ring_out_write       (model_ring_out_write),
+    .ring_out_hop         (model_ring_out_hop),
+    .ring_out_address     (model_ring_out_address),
+    .ring_out_data        (model_ring_out_data),
+    .ring_out_ack         (model_ring_out_ack),
+    .ring_fields_known    (model_ring_fields_known),
+    .ring_ack_known       (model_ring_ack_known),
+    .ring_data_known      (model_ring_data_known),
+    .core_ready           (model_core_ready),
+    .ring_ready           (model_ring_ready),
+    .model_errors         (model_errors),
+    .settled_enabled      (model_settled_enabled),
+    .settled_idle         (model_settled_idle)
+  );
+
+  xbar_line_cards line_cards (
+    .core_clk       (core_clk),
+    .cycle          (cycle),
+    .grant_valid    (grant_valid),
+    .grant_output   (grant_output),
+    .grant_offset   (model_grant_offset),
+    .ingress_valid  (ingress_valid),
+    .ingress_sop    (ingress_sop),
+    .ingress_data   (ingress_data),
+    .request_valid  (request_valid),
+    .request_set    (request_set),
+    .request_output (request_output)
+  );
+
+  xbar_ring_driver ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_write   (ring_in_write),
+    .ring_in_hop     (ring_in_hop),
+    .ring_in_address (ring_in_address),
+    .ring_in_data    (ring_in_data),
+    .ring_in_ack     (ring_in_ack),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_ack    (ring_out_ack),
+    .ring_out_data   (ring_out_data)
+  );
+
+  xbar_scoreboard scoreboard (
+    .core_clk                (core_clk),
+    .ring_clk                (ring_clk),
+    .cycle                   (cycle),
+    .dut_grant_valid         (grant_valid),
+    .dut_grant_output        (grant_output),
+    .dut_egress_valid        (egress_valid),
+    .dut_egress_sop          (egress_sop),
+    .dut_egress_data         (egress_data),
+    .dut_ring_out_valid      (ring_out_valid),
+    .dut_ring_out_write      (ring_out_write),
+    .dut_ring_out_hop        (ring_out_hop),
+    .dut_ring_out_address    (ring_out_address),
+    .dut_ring_out_data       (ring_out_data),
+    .dut_ring_out_ack        (ring_out_ack),
+    .model_grant_valid       (model_grant_valid),
+    .model_grant_output      (model_grant_output),
+    .model_grant_uncertain   (model_grant_uncertain),
+    .model_egress_valid      (model_egress_valid),
+    .model_egress_sop        (model_egress_sop),
+    .model_egress_data       (model_egress_data),
+    .model_egress_data_known (model_egress_data_known),
+    .model_ring_out_valid    (model_ring_out_valid),
+    .model_ring_out_write    (model_ring_out_write),
+    .model_ring_out_hop      (model_ring_out_hop),
+    .model_ring_out_address  (model_ring_out_address),
+    .model_ring_out_data     (model_ring_out_data),
+    .model_ring_out_ack      (model_ring_out_ack),
+    .model_ring_fields_known (model_ring_fields_known),
+    .model_ring_ack_known    (model_ring_ack_known),
+    .model_ring_data_known   (model_ring_data_known),
+    .model_core_ready        (model_core_ready),
+    .model_ring_ready        (model_ring_ready),
+    .observed_grant_valid    (observed_grant_valid)
+  );
+
+  // start the clocks, with ring edges between core edges
+  initial begin
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(0.2);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // cycle n begins at core edge n
+  initial cycle = 0;
+  always @(posedge core_clk) cycle = cycle + 1;
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog expired in run %s at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+  // bench error
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  // wait until the middle of the cycle that follows a snapshot edge by phase cycles
+  task automatic wait_phase(input int phase);
+    @(negedge core_clk);
+    while (((cycle - slot_origin) % 8 + 8) % 8 != phase) @(negedge core_clk);
+  endtask
+
+  // one ring access, checked against the register map
+  task automatic ring_access(
+    input  logic                      write,
+    input  int                        hop,
+    input  logic [7:0]                address,
+    input  logic [31:0]               data,
+    output logic                      ack,
+    output logic [31:0]               result
+  );
+    int ticket;
+    bit came_back;
+    @(posedge ring_clk);
+    ring.issue(write, RING_HOP_BITS'(hop), address, data, 1'b0, ticket);
+    ring.wait_ticket(ticket, came_back, ack, result);
+    if (!came_back) fail($sformatf("ring message to hop %0d address %h was lost", hop, address));
+  endtask
+
+  task automatic ring_write(input int hop, input logic [7:0] address, input logic [31:0] data, input logic expect_ack);
+    logic ack;
+    logic [31:0] result;
+    ring_access(1'b1, hop, address, data, ack, result);
+    if (ack !== expect_ack) fail($sformatf("write hop %0d address %h data %h: ack %b, expected %b", hop, address, data, ack, expect_ack));
+    if (result !== data) fail($sformatf("write hop %0d address %h: data field came back as %h", hop, address, result));
+  endtask
+
+  task automatic ring_read(input int hop, input logic [7:0] address, input logic expect_ack, input logic [31:0] expect_data);
+    logic ack;
+    logic [31:0] result;
+    ring_access(1'b0, hop, address, 32'h0bad_cafe, ack, result);
+    if (ack !== expect_ack) fail($sformatf("read hop %0d address %h: ack %b, expected %b", hop, address, ack, expect_ack));
+    if (expect_ack && result !== expect_data) fail($sformatf("read hop %0d address %h: %h, expected %h", hop, address, result, expect_data));
+    if (!expect_ack && result !== 32'h0bad_cafe) fail($sformatf("read hop %0d address %h not performed but data changed to %h", hop, address, result));
+  endtask
+
+  // poll a status register until the expected value appears
+  task automatic poll_status(input int hop, input logic [16:0] expect_value, input int bound_reads);
+    logic ack;
+    logic [31:0] result;
+    int reads;
+    reads = 0;
+    do begin
+      ring_access(1'b0, hop, ADDRESS_STATUS, 32'h0, ack, result);
+      reads++;
+    end while ((ack !== 1'b1 || result !== {15'b0, expect_value}) && reads < bound_reads);
+    if (ack !== 1'b1 || result !== {15'b0, expect_value}) begin
+      fail($sformatf("status of hop %0d reads %h (ack %b), expected %h", hop, result, ack, expect_value));
+    end else begin
+      $display("status of hop %0d reads %h after %0d reads", hop, result[16:0], reads);
+    end
+  endtask
+
+  // let a configuration write cross into the core
+  task automatic settle();
+    wait_ns(RING_PERIOD + 20.0 * core_period);
+  endtask
+
+  // configure matching through the ring
+  task automatic set_offset(input int value);
+    ring_write(0, ADDRESS_OFFSET, value, 1'b1);
+    settle();
+    offset = value;
+  endtask
+
+  task automatic set_matching(input bit enable);
+    ring_write(0, ADDRESS_CONTROL, {31'b0, enable}, 1'b1);
+    settle();
+  endtask
+
+  // release both resets and enable matching
+  task automatic start_up(input int start_offset);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    slot_origin = cycle + 3;
+    line_cards.reset_release(cycle + 1);
+    line_cards.active = 1'b1;
+    $display("resets released, first slot at cycle %0d", slot_origin);
+    if (start_offset != OFFSET_RESET) begin
+      ring_write(0, ADDRESS_OFFSET, start_offset, 1'b1);
+    end
+    set_matching(1'b1);
+    offset = start_offset;
+  endtask
+
+  // pulse the core reset for some cycles; returns the release edge
+  task automatic core_reset_pulse(input int low_cycles, output longint release_edge);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    line_cards.reset_begin(cycle + 3);
+    $display("core reset asserted in cycle %0d", cycle);
+    repeat (low_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = cycle + 1;
+    slot_origin = cycle + 3;
+    line_cards.reset_release(release_edge);
+    $display("core reset released, sampled high at edge %0d", release_edge);
+  endtask
+
+  // traffic settings
+  task automatic set_delays(input int minimum, input int maximum, input int gaps);
+    line_cards.delay_min = minimum;
+    line_cards.delay_max = maximum;
+    line_cards.gap_percent = gaps;
+  endtask
+
+  task automatic random_traffic(input int permille, input int burst, input int cap);
+    line_cards.traffic_permille = permille;
+    line_cards.burst_max = burst;
+    for (int i = 0; i < PORTS; i++) begin
+      line_cards.queue_cap[i] = cap;
+      line_cards.traffic_on[i] = 1'b1;
+      line_cards.output_allow[i] = '1;
+    end
+  endtask
+
+  // stop traffic and wait for every granted cell to leave
+  task automatic drain();
+    int waited;
+    line_cards.stop_traffic();
+    waited = 0;
+    while (!line_cards.idle() && waited < 3000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (!line_cards.idle()) fail("line cards still hold cells after the drain");
+    wait_cycles(8 * (OFFSET_MAX + 3) + 16);
+  endtask
+
+  // end of run: compare counts and print the verdict
+  task automatic finish_run();
+    int expected;
+    expected = line_cards.expected_deliveries();
+    $display("cells: %0d granted, %0d expected at egress, %0d delivered, %0d late slots seen",
+             line_cards.grants_seen, expected, scoreboard.cells_delivered, scoreboard.late_slots_seen);
+    if (scoreboard.cells_delivered != expected) fail($sformatf("%0d cells delivered, %0d expected", scoreboard.cells_delivered, expected));
+    if (scoreboard.cells_delivered > 0) begin
+      $display("FIGURE egress_latency_cycles %0d", scoreboard.egress_latency_max);
+    end
+    $display("ring: %0d messages compared, %0d with ack or data left open by the crossings",
+             scoreboard.ring_messages, scoreboard.ring_masked);
+    $display("matching: %0d slots settled as enabled and %0d as idle by the grants seen",
+             model_settled_enabled, model_settled_idle);
+    if (scoreboard.compared_cycles < 100) fail("the model was compared in too few cycles");
+    errors += line_cards.errors + scoreboard.errors + model_errors;
+    if (errors == 0) begin
+      $display("run %s: %0d cycles compared", test_name, scoreboard.compared_cycles);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (bench %0d, line cards %0d, scoreboard %0d, model %0d)",
+               errors, errors - line_cards.errors - scoreboard.errors - model_errors, line_cards.errors, scoreboard.errors, model_errors);
+    end
+    $finish;
+  endtask
+
+  // sustained full load for throughput and power
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    real throughput;
+    set_delays(6, 6, 0);
+    for (int i = 0; i < PORTS; i++) begin
+      line_cards.backlog[i] = 1'b1;
+      line_cards.backlog_mask[i] = '1;
+    end
+    wait_cycles(8 * (STAGING_CELLS + OFFSET_MAX + 24));
+    wait_phase(7);
+    window_start = cycle + 1;
+    window_end = window_start + 8 * 200;
+    scoreboard.measure_from = window_start;
+    scoreboard.measure_to = window_end;
+    while (cycle < window_end) @(negedge core_clk);
+    throughput = real'(scoreboard.measured_beats) * BEAT_BITS / (real'(window_end - window_start) * core_period);
+    $display("FIGURE throughput_gbps %0.1f", throughput);
+    $display("FIGURE workload_window_start_ns %0.1f", real'(window_start) * core_period);
+    $display("FIGURE workload_window_end_ns %0.1f", real'(window_end) * core_period);
+    drain();
+  endtask
+
+  // unopposed requests driven in every phase of the slot
+  task automatic run_latency();
+    int source;
+    int destination;
+    int granted_before;
+    set_delays(1, 8 * OFFSET_RESET - 11, 0);
+    wait_cycles(8 * STAGING_CELLS + 16);
+    for (int trial = 0; trial < 24; trial++) begin
+      source = (trial * 5 + 1) % PORTS;
+      destination = (trial * 11 + 3) % PORTS;
+      wait_phase(trial % 8);
+      granted_before = line_cards.probes_granted;
+      line_cards.add_probe(source, destination);
+      wait_cycles(30);
+      if (line_cards.probes_granted != granted_before + 1) fail($sformatf("probe %0d from input %0d to output %0d was not granted", trial, source, destination));
+    end
+    $display("grant latency of unopposed requests: %0d to %0d cycles", line_cards.grant_latency_min, line_cards.grant_latency_max);
+    $display("FIGURE grant_latency_cycles %0d", line_cards.grant_latency_max);
+    if (line_cards.grant_latency_max > 24) fail($sformatf("grant latency %0d exceeds 24 cycles", line_cards.grant_latency_max));
+    drain();
+  endtask
+
+  // round-robin service of contended outputs
+  int contended_output [PORTS];
+  int last_grant_slot [PORTS];
+  int previous_input [PORTS];
+  int group_size [PORTS];
+  int contended_wait_max;
+  bit watch_contention;
+
+  always @(negedge core_clk) begin
+    int o;
+    int slot;
+    int expected_input;
+    if (watch_contention) begin
+      slot = int'((cycle - slot_origin) / 8);
+      for (int i = 0; i < PORTS; i++) begin
+        if (grant_valid[i]) begin
+          o = int'(grant_output[i*PORT_BITS +: PORT_BITS]);
+          if (contended_output[i] == o) begin
+            if (previous_input[o] >= 0) begin
+              expected_input = previous_input[o];
+              do expected_input = (expected_input + 1) % PORTS; while (contended_output[expected_input] != o);
+              if (i != expected_input) fail($sformatf("output %0d granted input %0d out of round-robin order (expected %0d)", o, i, expected_input));
+            end
+            if (last_grant_slot[i] >= 0) begin
+              if (slot - last_grant_slot[i] > contended_wait_max) contended_wait_max = slot - last_grant_slot[i];
+              if (slot - last_grant_slot[i] > group_size[o]) fail($sformatf("input %0d waited %0d slots for output %0d with %0d requesters", i, slot - last_grant_slot[i], o, group_size[o]));
+            end
+            last_grant_slot[i] = slot;
+            previous_input[o] = i;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_contention();
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    contended_wait_max = 0;
+    for (int o = 0; o < PORTS; o++) begin
+      previous_input[o] = -1;
+      group_size[o] = 0;
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      contended_output[i] = (i < 12) ? 5 : ((i < 24) ? 20 : 9);
+      group_size[contended_output[i]]++;
+      last_grant_slot[i] = -1;
+      line_cards.backlog[i] = 1'b1;
+      line_cards.backlog_mask[i] = '0;
+      line_cards.backlog_mask[i][contended_output[i]] = 1'b1;
+    end
+    watch_contention = 1'b1;
+    wait_cycles(8 * 90);
+    watch_contention = 1'b0;
+    $display("round-robin groups of 12, 12 and 8 requesters: longest wait %0d slots", contended_wait_max);
+    $display("FIGURE contended_wait_slots %0d", contended_wait_max);
+    line_cards.stop_traffic();
+    wait_cycles(64);
+
+    // heavy contention on eight outputs from every input
+    random_traffic(400, 3, 12);
+    for (int i = 0; i < PORTS; i++) line_cards.output_allow[i] = 32'h0000_00ff | (32'h1 << ((i * 7) % PORTS));
+    wait_cycles(8 * 120);
+    drain();
+  endtask
+
+  // random traffic checking that every cell leaves on its own output
+  task automatic run_random();
+    set_offset(5);
+    set_delays(1, 8 * 5 - 11, 25);
+    random_traffic(45, 4, 10);
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // single cells under the last-cell rule
+  task automatic run_single_cell();
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    random_traffic(30, 1, 1);
+    for (int i = PORTS / 2; i < PORTS; i++) line_cards.queue_cap[i] = 2;
+    wait_cycles(1500);
+    line_cards.burst_max = 2;
+    wait_cycles(1500);
+    drain();
+  endtask
+
+  // wait until a line card has sent everything it was granted
+  task automatic wait_sent(input int source);
+    int waited;
+    waited = 0;
+    while ((line_cards.sending[source] || line_cards.queue_count[source] != 0 || line_cards.total_ungranted(source) != 0) && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 400) fail($sformatf("input %0d did not send its cells", source));
+  endtask
+
+  // a late cell followed by normal cells
+  task automatic late_sequence(input int source, input int first, input int second, input int third, input int extra);
+    line_cards.add_cells(source, first, 1);
+    wait_sent(source);
+    line_cards.late_next[source] = 1'b1;
+    line_cards.late_extra[source] = extra;
+    line_cards.add_cells(source, second, 1);
+    wait_sent(source);
+    line_cards.add_cells(source, third, 1);
+    wait_sent(source);
+    line_cards.add_cells(source, first, 1);
+    wait_sent(source);
+  endtask
+
+  task automatic run_late_cell();
+    int late_expected;
+    logic [16:0] late_bit;
+    set_delays(1, 8 * OFFSET_RESET - 11, 0);
+    random_traffic(20, 2, 4);
+    line_cards.traffic_on[3] = 1'b0;
+    line_cards.traffic_on[20] = 1'b0;
+    scoreboard.late_slots_allowed = 1'b1;
+    wait_cycles(8 * STAGING_CELLS + 16);
+    fork
+      begin
+        late_sequence(3, 2, 9, 5, 1);
+        late_sequence(3, 6, 7, 11, 12);
+      end
+      begin
+        late_sequence(20, 18, 25, 30, 4);
+        late_sequence(20, 17, 22, 31, 9);
+      end
+    join
+    wait_cycles(8 * (OFFSET_RESET + 3));
+    late_expected = revision_b0 ? 0 : line_cards.late_cells_granted();
+    if (scoreboard.late_slots_seen != late_expected) fail($sformatf("%0d late slots seen at egress, expected %0d", scoreboard.late_slots_seen, late_expected));
+    late_bit = revision_b0 ? 17'h10000 : 17'h0;
+    poll_status(HOP_QUADRANT_IN0_OUT0, late_bit, 6);
+    poll_status(HOP_QUADRANT_IN1_OUT1, late_bit, 6);
+    poll_status(HOP_QUADRANT_IN0_OUT1, 17'h0, 2);
+    if (revision_b0) begin
+      ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h1_0000, 1'b1);
+      poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0, 6);
+    end
+    drain();
+  endtask
+
+  // unrequested cells overflow two FIFOs
+  task automatic run_overflow();
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    random_traffic(30, 2, 6);
+    line_cards.traffic_on[3] = 1'b0;
+    line_cards.traffic_on[20] = 1'b0;
+    line_cards.output_allow[3] = 32'hffff_0000;
+    line_cards.output_allow[20] = 32'h0000_ffff;
+    wait_cycles(8 * STAGING_CELLS + 16);
+    line_cards.send_unrequested(3, 4, STAGING_CELLS + 2);
+    line_cards.send_unrequested(20, 27, STAGING_CELLS + 1);
+    wait_sent(3);
+    wait_sent(20);
+    line_cards.traffic_on[3] = 1'b1;
+    line_cards.traffic_on[20] = 1'b1;
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0_0008, 8);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0_0010, 8);
+    poll_status(HOP_QUADRANT_IN0_OUT1, 17'h0, 2);
+    poll_status(HOP_QUADRANT_IN1_OUT0, 17'h0, 2);
+
+    // clear by write-1 only
+    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h0001_fff7, 1'b1);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0_0008, 2);
+    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h0000_0008, 1'b1);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0, 8);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0_0010, 2);
+
+    // the FIFO is still full, so one more cell sets the flag again
+    line_cards.traffic_on[3] = 1'b0;
+    wait_sent(3);
+    line_cards.send_unrequested(3, 4, 1);
+    wait_sent(3);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0_0008, 8);
+    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'hffff_ffff, 1'b1);
+    ring_write(HOP_QUADRANT_IN1_OUT1, ADDRESS_STATUS, 32'h0000_0010, 1'b1);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0, 8);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0, 8);
+
+    // a cell meeting N-1 cells while a slot reads the FIFO is dropped as full
+    line_cards.traffic_on[20] = 1'b0;
+    wait_sent(20);
+    scoreboard.unrequested_allowed = 1'b1;
+    line_cards.late_next[20] = 1'b1;
+    line_cards.late_extra[20] = 11;
+    line_cards.add_cells(20, 27, 1);
+    wait_sent(20);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0_0010, 8);
+    ring_write(HOP_QUADRANT_IN1_OUT1, ADDRESS_STATUS, 32'h0000_0010, 1'b1);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0, 8);
+
+    // with no read in progress, N-1 cells still take one more
+    line_cards.send_unrequested(20, 27, 1);
+    wait_sent(20);
+    wait_cycles(60);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0, 1);
+    line_cards.send_unrequested(20, 27, 1);
+    wait_sent(20);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0_0010, 8);
+    ring_write(HOP_QUADRANT_IN1_OUT1, ADDRESS_STATUS, 32'h0000_0010, 1'b1);
+    poll_status(HOP_QUADRANT_IN1_OUT1, 17'h0, 8);
+
+    // a cell cut short and stray beats leave the next cells in place
+    line_cards.send_fragment(20, 5, 3, 2);
+    wait_sent(20);
+    line_cards.traffic_on[20] = 1'b1;
+    wait_cycles(300);
+    drain();
+  endtask
+
+  // busy and idle slots alternating on every output
+  task automatic run_idle_busy();
+    set_delays(1, 8 * OFFSET_RESET - 11, 0);
+    line_cards.traffic_permille = 1000;
+    line_cards.burst_max = 1;
+    for (int i = 0; i < PORTS; i++) begin
+      line_cards.queue_cap[i] = 1;
+      line_cards.output_allow[i] = '0;
+      line_cards.output_allow[i][(i + 17) % PORTS] = 1'b1;
+    end
+    wait_phase(0);
+    for (int i = 0; i < PORTS; i += 2) line_cards.traffic_on[i] = 1'b1;
+    wait_cycles(8);
+    for (int i = 1; i < PORTS; i += 2) line_cards.traffic_on[i] = 1'b1;
+    wait_cycles(1800);
+    drain();
+  endtask
+
+  // core reset alone in mid-traffic, then accesses in the first cycles after it
+  task automatic run_core_reset();
+    longint release_edge;
+    set_offset(6);
+    set_delays(1, 8 * 6 - 11, 15);
+    random_traffic(40, 3, 8);
+    line_cards.junk_in_reset = 1'b1;
+    wait_cycles(300);
+    line_cards.traffic_on[7] = 1'b0;
+    line_cards.traffic_on[8] = 1'b0;
+    line_cards.traffic_on[11] = 1'b0;
+    line_cards.output_allow[11] = 32'h0000_ffff;
+    wait_cycles(300);
+    wait_sent(7);
+    wait_sent(8);
+    wait_sent(11);
+    core_reset_pulse(12, release_edge);
+
+    // cycle R: this set message must be ignored
+    @(posedge core_clk);
+    line_cards.force_message(8, 1'b1, 10);
+
+    // cycle R+1: a real request and an unrequested cell start together
+    @(posedge core_clk);
+    line_cards.add_cells(7, 9, 1);
+    line_cards.send_unrequested(11, 12, 1);
+    ring_read(0, ADDRESS_OFFSET, 1'b1, 32'd6);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'd1);
+    line_cards.traffic_on[7] = 1'b1;
+    line_cards.traffic_on[11] = 1'b1;
+    wait_cycles(900);
+
+    // a reset of a single cycle
+    line_cards.traffic_on[8] = 1'b1;
+    core_reset_pulse(1, release_edge);
+    wait_cycles(800);
+    drain();
+    ring_read(0, ADDRESS_OFFSET, 1'b1, 32'd6);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0, 2);
+  endtask
+
+  // ring reset alone in mid-traffic
+  task automatic run_ring_reset();
+    int ticket_before;
+    int ticket_during;
+    int ticket_after;
+    bit came_back;
+    logic ack;
+    logic [31:0] result;
+    set_offset(6);
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    random_traffic(40, 3, 8);
+    line_cards.traffic_on[3] = 1'b0;
+    line_cards.output_allow[3] = 32'hffff_0000;
+    wait_cycles(8 * STAGING_CELLS + 16);
+    line_cards.send_unrequested(3, 4, STAGING_CELLS + 1);
+    wait_sent(3);
+    line_cards.traffic_on[3] = 1'b1;
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0_0008, 8);
+    wait_cycles(200);
+
+    // a message on the ring when the reset hits is lost
+    @(posedge ring_clk);
+    ring.issue(1'b0, RING_HOP_BITS'(HOP_TOP), ADDRESS_IDENT, 32'h0, 1'b0, ticket_before);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    $display("ring reset asserted at %0.1f ns", $realtime);
+    repeat (2) @(negedge ring_clk);
+
+    // last cycle in reset, then the first cycle after it
+    @(posedge ring_clk);
+    ring.issue(1'b0, 3'd0, ADDRESS_CONTROL, 32'h1234, 1'b0, ticket_during);
+    @(posedge ring_clk);
+    ring.issue(1'b0, 3'd0, ADDRESS_CONTROL, 32'h5678, 1'b0, ticket_after);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("ring reset released at %0.1f ns", $realtime);
+    ring.wait_ticket(ticket_before, came_back, ack, result);
+    if (came_back) fail("a message on the ring survived the ring reset");
+    ring.wait_ticket(ticket_during, came_back, ack, result);
+    if (came_back) fail("a message sampled during the ring reset came back");
+    ring.wait_ticket(ticket_after, came_back, ack, result);
+    if (!came_back || ack !== 1'b1 || result !== 32'h0) fail($sformatf("first access after the ring reset: back %b ack %b data %h", came_back, ack, result));
+
+    // the registers are back at reset values and the core follows them
+    ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_RESET);
+    ring_read(HOP_TOP, ADDRESS_IDENT, 1'b1, IDENT);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0_0008, 8);
+    wait_cycles(8 * (6 + STAGING_CELLS));
+    if (scoreboard.grant_cycles == 0) fail("no grants were seen before the ring reset");
+    set_matching(1'b1);
+    offset = OFFSET_RESET;
+    wait_cycles(800);
+    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h0000_0008, 1'b1);
+    poll_status(HOP_QUADRANT_IN0_OUT0, 17'h0, 8);
+    drain();
+  endtask
+
+  // every register of the ring map
+  task automatic run_ring_map();
+    int tickets [16];
+    bit came_back;
+    logic ack;
+    logic [31:0] result;
+    longint release_edge;
+
+    // identification and unknown addresses in the top node
+    ring_read(HOP_TOP, ADDRESS_IDENT, 1'b1, IDENT);
+    ring_write(HOP_TOP, ADDRESS_IDENT, 32'hffff_ffff, 1'b0);
+    ring_read(HOP_TOP, ADDRESS_IDENT, 1'b1, IDENT);
+    ring_read(HOP_TOP, 8'h01, 1'b0, 32'h0);
+    ring_read(HOP_TOP, 8'hff, 1'b0, 32'h0);
+
+    // arbiter control
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h1);
+    ring_write(0, ADDRESS_CONTROL, 32'h0, 1'b1);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h0);
+    ring_write(0, ADDRESS_CONTROL, 32'hffff_ffff, 1'b1);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h1);
+    ring_write(0, ADDRESS_CONTROL, 32'hffff_fffe, 1'b1);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h0);
+
+    // arbiter offset, legal and illegal values
+    ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_RESET);
+    for (int value = OFFSET_MIN; value <= OFFSET_MAX; value++) begin
+      ring_write(0, ADDRESS_OFFSET, value, 1'b1);
+      ring_read(0, ADDRESS_OFFSET, 1'b1, value);
+    end
+    for (int value = 0; value < 16; value++) begin
+      if (value < OFFSET_MIN || value > OFFSET_MAX) begin
+        ring_write(0, ADDRESS_OFFSET, value, 1'b0);
+        ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_MAX);
+      end
+    end
+    ring_write(0, ADDRESS_OFFSET, 32'hffff_fff0 | OFFSET_MIN, 1'b1);
+    ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_MIN);
+    ring_read(0, 8'h02, 1'b0, 32'h0);
+    ring_write(0, 8'h02, 32'h1, 1'b0);
+    ring_read(0, 8'h81, 1'b0, 32'h0);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h0);
+    ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_MIN);
+
+    // quadrant status and unknown addresses
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, ADDRESS_STATUS, 1'b1, 32'h0);
+      ring_write(hop, ADDRESS_STATUS, 32'h0, 1'b1);
+      ring_read(hop, 8'h01, 1'b0, 32'h0);
+      ring_write(hop, 8'h01, 32'hffff_ffff, 1'b0);
+      ring_read(hop, 8'hf0, 1'b0, 32'h0);
+    end
+
+    // messages for no node, and a burst of back-to-back messages
+    @(posedge ring_clk);
+    ring.issue(1'b0, 3'd6, 8'h00, 32'hcafe_0006, 1'b0, tickets[0]);
+    ring.issue(1'b1, 3'd7, 8'h00, 32'hcafe_0007, 1'b1, tickets[1]);
+    ring.issue(1'b0, 3'd7, 8'h01, 32'hcafe_0008, 1'b0, tickets[2]);
+    for (int k = 3; k < 16; k++) begin
+      ring.issue(k % 3 == 0, RING_HOP_BITS'(k % 6), 8'(k % 2), 32'h0000_0004 + k % 4, k % 2 == 1, tickets[k]);
+    end
+    for (int k = 0; k < 16; k++) begin
+      ring.wait_ticket(tickets[k], came_back, ack, result);
+      if (!came_back) fail($sformatf("burst message %0d was lost", k));
+    end
+    ring.wait_ticket(tickets[1], came_back, ack, result);
+    if (ack !== 1'b1 || result !== 32'hcafe_0007) fail("a message for no node lost its ack or data");
+
+    // the ring side stays available while the core is in reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    line_cards.reset_begin(cycle + 3);
+    wait_ns(6.0 * RING_PERIOD);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, ADDRESS_STATUS, 1'b0, 32'h0);
+      ring_write(hop, ADDRESS_STATUS, 32'h1_ffff, 1'b0);
+    end
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h0);
+    ring_write(0, ADDRESS_OFFSET, 32'h5, 1'b1);
+    ring_write(0, ADDRESS_CONTROL, 32'h1, 1'b1);
+    ring_read(0, ADDRESS_OFFSET, 1'b1, 32'h5);
+    ring_read(HOP_TOP, ADDRESS_IDENT, 1'b1, IDENT);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = cycle + 1;
+    slot_origin = cycle + 3;
+    line_cards.reset_release(release_edge);
+    offset = 5;
+    wait_ns(6.0 * RING_PERIOD);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(hop, ADDRESS_STATUS, 1'b1, 32'h0);
+    end
+
+    // the core took the values written during its reset
+    set_delays(1, 8 * 5 - 11, 0);
+    wait_cycles(8 * STAGING_CELLS);
+    for (int k = 0; k < 8; k++) begin
+      line_cards.add_cells(k * 4, (k * 9 + 2) % PORTS, 1);
+      wait_cycles(5);
+    end
+    wait_cycles(8 * 10);
+    drain();
+  endtask
+
+  // schedule_offset at its least and largest values, changed by the stated procedure
+  task automatic run_offset();
+    set_offset(OFFSET_MIN);
+    set_delays(8 * OFFSET_MIN - 16, 8 * OFFSET_MIN - 11, 0);
+    random_traffic(50, 3, 8);
+    wait_cycles(8 * (STAGING_CELLS + 60));
+
+    // procedure: disable, wait for the delay line, write, enable
+    set_matching(1'b0);
+    wait_cycles(8 * (OFFSET_MIN + 2));
+    set_offset(OFFSET_MAX);
+    set_delays(8 * OFFSET_MAX - 30, 8 * OFFSET_MAX - 11, 20);
+    set_matching(1'b1);
+    wait_cycles(8 * 70);
+
+    // a write under traffic holds matching until the delay line is empty
+    set_delays(1, 8 * 5 - 11, 10);
+    ring_write(0, ADDRESS_OFFSET, 5, 1'b1);
+    offset = 5;
+    wait_cycles(8 * 40);
+
+    // back down to the least value by the procedure
+    set_matching(1'b0);
+    wait_cycles(8 * 7);
+    set_offset(OFFSET_MIN);
+    set_delays(1, 8 * OFFSET_MIN - 11, 0);
+    set_matching(1'b1);
+    wait_cycles(8 * 40);
+    ring_read(0, ADDRESS_OFFSET, 1'b1, OFFSET_MIN);
+    drain();
+  endtask
+
+  initial begin
+    errors = 0;
+    offset = OFFSET_RESET;
+    slot_origin = 0;
+    watch_contention = 1'b0;
+    core_period = 1.0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    revision_b0 = $test$plusargs("revision_b0");
+    line_cards.seed(seed);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    $display("run %s, core period %0.3f ns, seed %0d, revision %s", test_name, core_period, seed, revision_b0 ? "B0" : "A0");
+    start_up(OFFSET_RESET);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "contention": run_contention();
+      "random": run_random();
+      "single_cell": run_single_cell();
+      "late_cell": run_late_cell();
+      "overflow": run_overflow();
+      "idle_busy": run_idle_busy();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_map": run_ring_map();
+      "offset": run_offset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
