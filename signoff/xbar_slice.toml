@@ -1,0 +1,66 @@
+# Slice sign-off
+
+include = "signoff/xbar_slice.limits.toml"
+design = "designs/xbar_slice.json"
+
+[files]
+synth = "build/xbar_slice/results/1_2_yosys.v"
+odb = "build/xbar_slice/results/6_final.odb"
+gds = "build/xbar_slice/results/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_slice.shift.sdc"]
+
+# hardened partitions
+[[macro]]
+name = "xbar_quadrant"
+lef = "build/xbar_quadrant/results/xbar_quadrant.lef"
+gds = "build/xbar_quadrant/results/6_final.gds"
+lib = { slow = "build/xbar_quadrant/results/xbar_quadrant_slow.lib", typical = "build/xbar_quadrant/results/xbar_quadrant_typical.lib", fast = "build/xbar_quadrant/results/xbar_quadrant_fast.lib" }
+
+[[macro]]
+name = "xbar_arbiter"
+lef = "build/xbar_arbiter/results/xbar_arbiter.lef"
+gds = "build/xbar_arbiter/results/6_final.gds"
+lib = { slow = "build/xbar_arbiter/results/xbar_arbiter_slow.lib", typical = "build/xbar_arbiter/results/xbar_arbiter_typical.lib", fast = "build/xbar_arbiter/results/xbar_arbiter_fast.lib" }
+
+# staging SRAM inside the quadrants
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Supply sources are added under [power] once the top's grid script fixes its M9 straps. Each
+# bump of the fabric chip's array (a VDD and a VSS bump at most 50 um apart, one over each SRAM
+# field) is then given as points along the M9 straps under its pad, so that drop is judged from
+# the bumps and not from every strap end.
+
+# port budgets
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's own flops for scan flops and stitches its chains after synthesis, so scan_in and scan_out are rewired and scan_en stays low in functional comparison"
