@@ -3,8 +3,8 @@
 module xbar_match_engine
   import xbar_pkg::*;
 (
-  input  logic                            core_clk,
-  input  logic                            core_rst_n,
+  input  logic                       core_clk,
+  input  logic                       core_rst_n,
 
   // requests and enables
   input  logic [PORTS-1:0]           matrix [PORTS],

@@ -3,27 +3,27 @@
 module xbar_schedule_delay
   import xbar_pkg::*;
 (
-  input  logic                            core_clk,
-  input  logic                            core_rst_n,
-  input  logic                            scan_en,
+  input  logic                          core_clk,
+  input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // slot timing
-  input  logic                            snapshot_phase,
-  input  logic                            schedule_phase,
-  input  logic                            result_phase,
+  input  logic                          snapshot_phase,
+  input  logic                          schedule_phase,
+  input  logic                          result_phase,
 
   // match of the slot
-  input  logic [PORTS-1:0]                output_matched,
-  input  logic [PORTS*PORT_BITS-1:0]      matched_inputs,
+  input  logic [PORTS-1:0]              output_matched,
+  input  logic [PORTS*PORT_BITS-1:0]    matched_inputs,
 
   // offset
-  input  logic [OFFSET_BITS-1:0]          pending_offset,
-  output logic                            offset_settled,
+  input  logic [OFFSET_BITS-1:0]        pending_offset,
+  output logic                          offset_settled,
 
   // schedule pins
-  output logic                            schedule_load,
-  output logic [PORTS-1:0]                schedule_valid,
-  output logic [PORTS*PORT_BITS-1:0]      schedule_input
+  output logic                          schedule_load,
+  output logic [PORTS-1:0]              schedule_valid,
+  output logic [PORTS*PORT_BITS-1:0]    schedule_input
 );
 
   logic [CELL_INDEX_BITS-1:0]   slot;
