@@ -8,6 +8,7 @@ package xbar_bench_pkg;
   localparam int KIND_GRANTED = 0;
   localparam int KIND_LATE = 1;
   localparam int KIND_UNREQUESTED = 2;
+  localparam int KIND_AHEAD = 3;
 
   // header fields of beat 0
   typedef struct packed {

@@ -49,6 +49,9 @@ module xbar_line_cards
   bit late_next [PORTS];
   int late_extra [PORTS];
 
+  // cells already sent for grants still to come
+  int ahead [PORTS][PORTS];
+
   // request state
   int ungranted [PORTS][PORTS];
   logic [PORTS-1:0] sent_bits [PORTS];
@@ -89,7 +92,7 @@ module xbar_line_cards
   // statistics
   int errors;
   int grants_seen;
-  int cells_sent [3];
+  int cells_sent [4];
   longint granted_end [$];
   longint granted_cycle [$];
   int granted_kind [$];
@@ -135,7 +138,7 @@ module xbar_line_cards
     errors = 0;
     grants_seen = 0;
     random_state = 64'h2545f4914f6cdd1d;
-    for (int k = 0; k < 3; k++) cells_sent[k] = 0;
+    for (int k = 0; k < 4; k++) cells_sent[k] = 0;
     for (int k = 0; k < HISTORY; k++) snapshot_tag[k] = -1;
     for (int i = 0; i < PORTS; i++) begin
       traffic_on[i] = 1'b0;
@@ -161,6 +164,7 @@ module xbar_line_cards
       for (int k = 0; k < HISTORY; k++) snapshot_bits[i][k] = '0;
       for (int o = 0; o < PORTS; o++) begin
         ungranted[i][o] = 0;
+        ahead[i][o] = 0;
         probe_armed[i][o] = 1'b0;
         probe_driven[i][o] = 1'b0;
         probe_cycle[i][o] = 0;
@@ -201,11 +205,30 @@ module xbar_line_cards
       queued.destination = destination;
       queued.offset = 0;
       queued.kind = KIND_UNREQUESTED;
-      queued.sequence_number = 0;
+      queued.sequence_number = sequence_counter[source];
       queued.length = CELL_BEATS;
       queued.without_sop = 1'b0;
+      sequence_counter[source]++;
       push_cell(source, queued);
     end
+  endtask
+
+  // send cells now that later grants for this output will take
+  task automatic send_ahead(input int source, input int destination, input int count);
+    cell_t queued;
+    for (int k = 0; k < count; k++) begin
+      queued.start = cycle;
+      queued.grant_cycle = 0;
+      queued.destination = destination;
+      queued.offset = 0;
+      queued.kind = KIND_AHEAD;
+      queued.sequence_number = sequence_counter[source];
+      queued.length = CELL_BEATS;
+      queued.without_sop = 1'b0;
+      sequence_counter[source]++;
+      push_cell(source, queued);
+    end
+    ahead[source][destination] += count;
   endtask
 
   // send a cell cut short, then stray beats that carry no sop
@@ -278,6 +301,15 @@ module xbar_line_cards
     return count;
   endfunction
 
+  function automatic int total_ahead();
+    int total;
+    total = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int o = 0; o < PORTS; o++) total += ahead[i][o];
+    end
+    return total;
+  endfunction
+
   function automatic int late_cells_granted();
     int count;
     count = 0;
@@ -292,7 +324,7 @@ module xbar_line_cards
       if (sending[i] || queue_count[i] != 0 || backlog[i] || draining[i]) return 1'b0;
       if (total_ungranted(i) != 0) return 1'b0;
     end
-    return 1'b1;
+    return total_ahead() == 0;
   endfunction
 
   // stop generating traffic; a backlogged card keeps cells for every grant until its bits are down
@@ -342,6 +374,16 @@ module xbar_line_cards
         if (latency < grant_latency_min) grant_latency_min = latency;
       end
     end
+    granted_cycle.push_back(cycle);
+    granted_end.push_back(cycle + 8 * grant_offset + 13);
+
+    // a cell sent ahead answers the grant
+    if (ahead[source][destination] > 0) begin
+      ahead[source][destination]--;
+      granted_kind.push_back(KIND_AHEAD);
+      return;
+    end
+
     allowance = 8 * grant_offset - 11;
     queued.grant_cycle = cycle;
     queued.destination = destination;
@@ -365,8 +407,6 @@ module xbar_line_cards
       queued.start = cycle + delay;
     end
     push_cell(source, queued);
-    granted_cycle.push_back(cycle);
-    granted_end.push_back(cycle + 8 * grant_offset + 13);
     granted_kind.push_back(queued.kind);
   endtask
 

@@ -51,6 +51,7 @@ module xbar_scoreboard
   int errors;
   int compared_cycles;
   int cells_delivered;
+  int ahead_delivered;
   int late_slots_seen;
   int egress_latency_max;
   longint measured_beats;
@@ -61,7 +62,7 @@ module xbar_scoreboard
   // cell tracking per output
   bit tracking [PORTS];
   bit tracking_late [PORTS];
-  bit tracking_counted [PORTS];
+  int tracked_kind [PORTS];
   int tracked_beat [PORTS];
   int tracked_source [PORTS];
   int tracked_sequence [PORTS];
@@ -75,6 +76,7 @@ module xbar_scoreboard
     errors = 0;
     compared_cycles = 0;
     cells_delivered = 0;
+    ahead_delivered = 0;
     late_slots_seen = 0;
     egress_latency_max = 0;
     measured_beats = 0;
@@ -85,7 +87,7 @@ module xbar_scoreboard
     for (int o = 0; o < PORTS; o++) begin
       tracking[o] = 1'b0;
       tracking_late[o] = 1'b0;
-      tracking_counted[o] = 1'b0;
+      tracked_kind[o] = KIND_GRANTED;
       tracked_beat[o] = 0;
       tracked_source[o] = 0;
       tracked_sequence[o] = 0;
@@ -152,13 +154,13 @@ module xbar_scoreboard
         end else begin
           tracked_source[o] = int'(header.source);
           tracked_sequence[o] = int'(header.sequence_number);
-          tracking_counted[o] = int'(header.kind) == KIND_GRANTED;
+          tracked_kind[o] = int'(header.kind);
           if (int'(header.destination) != o) report($sformatf("cell for output %0d left on output %0d", header.destination, o));
           if (int'(header.kind) == KIND_GRANTED) begin
             latency = int'(cycle) - int'(header.grant_cycle) - 8 * int'(header.offset) - 1;
             if (latency > egress_latency_max) egress_latency_max = latency;
             if (latency > 6) report($sformatf("first beat on output %0d is %0d cycles after its slot start", o, latency));
-          end else if (!(int'(header.kind) == KIND_UNREQUESTED && unrequested_allowed)) begin
+          end else if (int'(header.kind) != KIND_AHEAD && !(int'(header.kind) == KIND_UNREQUESTED && unrequested_allowed)) begin
             report($sformatf("cell of kind %0d from input %0d left on output %0d", header.kind, header.source, o));
           end
         end
@@ -173,7 +175,8 @@ module xbar_scoreboard
           tracked_beat[o]++;
           if (tracked_beat[o] == CELL_BEATS) begin
             tracking[o] = 1'b0;
-            if (!tracking_late[o] && tracking_counted[o]) cells_delivered++;
+            if (!tracking_late[o] && tracked_kind[o] == KIND_GRANTED) cells_delivered++;
+            if (!tracking_late[o] && tracked_kind[o] == KIND_AHEAD) ahead_delivered++;
           end
         end
       end

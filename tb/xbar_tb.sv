@@ -615,8 +615,68 @@ module xbar_tb;
     drain();
   endtask
 
+  // output of the cells sent ahead on one input and output half
+  function automatic int ahead_destination(input int source, input int half);
+    return half * QUADRANT_PORTS + (source + 5 * half) % QUADRANT_PORTS;
+  endfunction
+
+  // Fill every FIFO with N cells sent ahead of their grants and drop one more cell at each.
+  // A dropped cell must not reach the SRAM, because at N cells its words are those of the head cell.
+  task automatic overflow_every_fifo();
+    logic [15:0] subset [1:4];
+    int waited;
+    subset[1] = 16'h00ff;
+    subset[2] = 16'h0f0f;
+    subset[3] = 16'h3333;
+    subset[4] = 16'h5555;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int half = 0; half < 2; half++) line_cards.send_ahead(i, ahead_destination(i, half), STAGING_CELLS);
+      for (int half = 0; half < 2; half++) line_cards.send_unrequested(i, ahead_destination(i, half), 1);
+    end
+    for (int i = 0; i < PORTS; i++) wait_sent(i);
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, 17'h0_ffff, 8);
+
+    // writes that are not performed clear nothing
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(hop, 8'h01, 32'hffff_ffff, 1'b0);
+      ring_write(hop, 8'hff, 32'hffff_ffff, 1'b0);
+    end
+    ring_write(0, ADDRESS_OFFSET, 32'hffff_ffff, 1'b0);
+    ring_write(HOP_TOP, ADDRESS_IDENT, 32'hffff_ffff, 1'b0);
+    ring_write(6, ADDRESS_STATUS, 32'hffff_ffff, 1'b0);
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, 17'h0_ffff, 1);
+
+    // clear each flag by one write after another write has kept it
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(hop, ADDRESS_STATUS, 32'hfffe_0000, 1'b1);
+      poll_status(hop, 17'h0_ffff, 1);
+      ring_write(hop, ADDRESS_STATUS, {16'h0000, subset[hop]}, 1'b1);
+      poll_status(hop, {1'b0, ~subset[hop]}, 8);
+      ring_write(hop, ADDRESS_STATUS, {16'h0001, ~subset[hop]}, 1'b1);
+      poll_status(hop, 17'h0, 8);
+    end
+
+    // grant the cells sent ahead and check each leaves intact
+    for (int i = 0; i < PORTS; i++) begin
+      for (int half = 0; half < 2; half++) line_cards.add_cells(i, ahead_destination(i, half), STAGING_CELLS);
+    end
+    waited = 0;
+    while (line_cards.total_ahead() != 0 && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    wait_cycles(8 * (offset + 3));
+    $display("cells sent ahead: %0d delivered, %0d grants still expected", scoreboard.ahead_delivered, line_cards.total_ahead());
+    if (scoreboard.ahead_delivered != 2 * PORTS * STAGING_CELLS) begin
+      fail($sformatf("%0d cells sent ahead were delivered, expected %0d", scoreboard.ahead_delivered, 2 * PORTS * STAGING_CELLS));
+    end
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, 17'h0, 1);
+  endtask
+
   // unrequested cells overflow two FIFOs
   task automatic run_overflow();
+    wait_cycles(8 * STAGING_CELLS + 16);
+    overflow_every_fifo();
     set_delays(1, 8 * OFFSET_RESET - 11, 10);
     random_traffic(30, 2, 6);
     line_cards.traffic_on[3] = 1'b0;
