@@ -1,0 +1,147 @@
+# Surgeonfish-XBAR implementation
+
+export PROJECT_ROOT := $(CURDIR)
+
+BUILD ?= build
+NUM_CORES ?= 4
+SDC_DIR ?= constraints
+CHECK_STAGE ?= 3_place
+RTL_FILES ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+PARTITIONS = xbar_quadrant xbar_arbiter
+LEVELS = $(PARTITIONS) xbar_slice
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform
+# overwrites DONT_USE_CELLS from a design configuration, so it is given here.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DEFAULT_GOAL = place
+.PHONY: all synth floorplan place FORCE clean
+
+all place: $(addsuffix -place,$(LEVELS))
+synth: $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+
+# Synthesis reruns when the RTL or one of these settings changes.
+synth_variables = DESIGN_NAME PLATFORM CORNER VT_LIST LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS \
+  SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_ARGS SYNTH_BLACKBOXES SYNTH_HIERARCHICAL \
+  ADDER_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+  MIN_BUF_CELL_AND_PORTS
+
+# stage files per level
+common_floorplan = $(addprefix flow/common/,analysis.tcl checks.tcl floorplan.tcl floorplan_release.tcl pins.tcl \
+  macro_check.tcl supply_check.tcl partition_pdn.tcl) \
+  scripts/scan_swap.tcl
+common_place = $(addprefix flow/common/,analysis.tcl checks.tcl reports.tcl global_place.tcl resize.tcl detail_place.tcl) \
+  scripts/spares.tcl scripts/spare_record.tcl scripts/scan_stitch.tcl
+
+# The top reads the placed partitions through their views, in place of their
+# own RTL files.
+xbar_slice_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/$(level).lib \
+  $(abspath $(BUILD))/$(level)/results/$(level).lef)
+xbar_slice_rtl = $(filter-out $(addprefix rtl/,$(addsuffix .sv,$(PARTITIONS))),$(RTL_FILES))
+
+# $(1) level. ORFS runs the steps of one call in order, so a parallel make
+# must not hand its jobs down to it.
+define level_rules
+$(1)_dir := $(abspath $(BUILD))/$(1)
+$(1)_rtl ?= $(RTL_FILES)
+$(1)_sdc := $(SDC_DIR)/$(1).func.sdc
+$(1)_config := flow/common/config.mk flow/$(1)/config.mk
+$(1)_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$$($(1)_dir) \
+  RESULTS_DIR=$$($(1)_dir)/results \
+  LOG_DIR=$$($(1)_dir)/logs \
+  REPORTS_DIR=$$($(1)_dir)/reports \
+  OBJECTS_DIR=$$($(1)_dir)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  XBAR_BUILD=$(abspath $(BUILD)) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  VERILOG_FILES='$$(abspath $$($(1)_rtl))' \
+  SDC_FILE=$(abspath $$($(1)_sdc)) \
+  XBAR_SDC=$(abspath $$($(1)_sdc))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-views $(1)-check $(1)-check-bad
+$(1)-synth: $$($(1)_dir)/results/1_synth.odb
+$(1)-views: $$($(1)_dir)/results/$(1).lib
+$(1)-floorplan: $$($(1)_dir)/results/2_floorplan.odb
+$(1)-global_place: $$($(1)_dir)/results/3_3_place_gp.odb
+$(1)-place: $$($(1)_dir)/results/3_place.odb
+
+# record input content, so that a stage reruns only when it changed
+$$($(1)_dir)/stamps/synth: $$($(1)_rtl) $$($(1)_config) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$($(1)_rtl); $$($(1)_orfs) $(addprefix print-,$(synth_variables)); } > $$@.inputs
+	@sha256sum < $$@.inputs | cmp -s - $$@ || sha256sum < $$@.inputs > $$@
+
+$$($(1)_dir)/stamps/floorplan: $(common_floorplan) $$(wildcard flow/$(1)/*.tcl) $$($(1)_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+$$($(1)_dir)/stamps/place: $(common_place) $$($(1)_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+# synthesis
+$$($(1)_dir)/results/1_synth.odb: $$($(1)_dir)/stamps/synth $$($(1)_views)
+	@echo "== $(1): synthesis"
+	rm -f $$($(1)_dir)/results/1_*
+	$$($(1)_orfs) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan, macros, taps and grid
+$$($(1)_dir)/results/2_floorplan.odb: $$($(1)_dir)/results/1_synth.odb $$($(1)_dir)/stamps/floorplan
+	@echo "== $(1): floorplan"
+	rm -f $$($(1)_dir)/results/2_* $$($(1)_dir)/results/3_*
+	cp $$($(1)_sdc) $$($(1)_dir)/results/1_synth.sdc
+	$$($(1)_orfs) do-floorplan
+
+# global placement with spares and scan chains
+$$($(1)_dir)/results/3_3_place_gp.odb: $$($(1)_dir)/results/2_floorplan.odb $$($(1)_dir)/stamps/place
+	@echo "== $(1): global placement"
+	rm -f $$($(1)_dir)/results/3_*
+	$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# repair and detailed placement
+$$($(1)_dir)/results/3_place.odb: $$($(1)_dir)/results/3_3_place_gp.odb
+	@echo "== $(1): detailed placement"
+	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# timing and abstract views for the level above
+$$($(1)_dir)/results/$(1).lib $$($(1)_dir)/results/$(1).lef &: $$($(1)_dir)/results/3_place.odb flow/common/abstract.tcl
+	@echo "== $(1): views"
+	$$($(1)_orfs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract run
+
+# hold the placed design to the floorplan and scan targets
+$(1)-check: $$($(1)_dir)/results/$(CHECK_STAGE).odb
+	$$($(1)_orfs) XBAR_CHECK_DB=$$< RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan run
+
+# The check must fail on the faulty floorplan kept with the test cases, and
+# name every fault listed beside it.
+$(1)-check-bad: $$($(1)_dir)/results/$(CHECK_STAGE).odb tests/cases/check_floorplan_bad_$(1).tcl
+	@echo "== $(1): check on a faulty floorplan, which must fail"
+	! $$($(1)_orfs) XBAR_CHECK_DB=$$< XBAR_CHECK_EDIT=$(PROJECT_ROOT)/tests/cases/check_floorplan_bad_$(1).tcl \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad run
+	@while read -r name; do \
+	  grep -q "^FAIL $$$$name " $$($(1)_dir)/reports/check_floorplan_bad_$(1).txt \
+	    || { echo "missed fault: $$$$name"; exit 1; }; \
+	  echo "found fault: $$$$name"; \
+	done < tests/cases/check_floorplan_bad_$(1).expect
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The flow's part of continuous integration: the quadrant placed and held to
+# its targets, and the check seen to fail on a faulty floorplan. The keep-out
+# target needs legal cells, so the check reads the detailed placement.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) xbar_quadrant-check xbar_quadrant-check-bad
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,3 @@
+# Supplies of repair buffers
+
+global_connect

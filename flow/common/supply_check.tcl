@@ -1,0 +1,4 @@
+# Supply connection
+
+source $::env(PROJECT_ROOT)/flow/common/checks.tcl
+check_supplies -floorplanning

@@ -1,0 +1,41 @@
+# Slice top
+
+export DESIGN_NAME = xbar_slice
+export DESIGN_NICKNAME = xbar_slice
+
+include $(PROJECT_ROOT)/flow/common/config.mk
+
+# partitions from their placed views
+export ADDITIONAL_LEFS = $(XBAR_BUILD)/xbar_quadrant/results/xbar_quadrant.lef \
+  $(XBAR_BUILD)/xbar_arbiter/results/xbar_arbiter.lef
+export ADDITIONAL_LIBS = $(XBAR_BUILD)/xbar_quadrant/results/xbar_quadrant.lib \
+  $(XBAR_BUILD)/xbar_arbiter/results/xbar_arbiter.lib
+
+# The reader checks every module in the RTL files, the staging memory wrapper
+# too, so the SRAM must be declared although the top holds none.
+export ADDITIONAL_LIBS += $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+# Strips and channels around the partition column in um. The west strip holds
+# the ingress registers and long lines, the east strip the merge and egress
+# registers, the south strip the port buffers and the arbiter's clock tap.
+export XBAR_STRIPS = west 50 east 35 south 10 north 10 channel 10
+
+# outline and layers
+export XBAR_OUTLINE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/outline.tcl
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/xbar_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/xbar_slice/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export XBAR_MACRO_ORIENT = R0
+export PDN_TCL = $(PROJECT_ROOT)/flow/xbar_slice/pdn.tcl
+
+# scan chains as clock:first:last port index
+export XBAR_SCAN_CHAINS = core_clk:48:55 ring_clk:56:56
+
+# placement
+export PLACE_DENSITY = 0.55
+
+# The partition views block M1 to M6 over half the die, and the placer counts
+# every tile there as overflowed, so its congestion spreading never converges.
+export GPL_ROUTABILITY_DRIVEN = 0
