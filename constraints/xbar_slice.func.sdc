@@ -43,7 +43,8 @@ set_output_delay {*}$outside -min 0 [get_ports {grant_*}]
 set_input_delay {*}$outside -max 500 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
-# core scan chains, 40% of the period
+# Give the core scan chains 10% of the period outside, because they carry no data while scan_en
+# is low and a chain's ends lie up to 900 um up the column from the south pins.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 57} {incr chain} {
@@ -52,9 +53,9 @@ for {set chain 0} {$chain < 57} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$outside -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$outside -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # ring clock ports, 40% of the period

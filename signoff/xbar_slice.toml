@@ -46,9 +46,16 @@ name = ["core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# static in func, so only the part of the cycle that the column leaves
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "shift"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
