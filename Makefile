@@ -141,6 +141,40 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 ci-flow:
 	$(MAKE) xbar_quadrant-check xbar_quadrant-check-bad
 
+# Layout picture of the placed top for the documents. The committed copy is
+# made by this rule and renewed by hand after a run that moves the layout.
+kit_lef = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_DFFHQNV2X.lef fakeregfile_64x64.lef)
+picture_lef = $(kit_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/$(level).lef)
+
+.PHONY: picture
+picture: xbar_slice-place
+	XBAR_PICTURE_DB=$(BUILD)/xbar_slice/results/3_place.odb XBAR_PICTURE_DEF=$(BUILD)/xbar_slice/reports/3_place.def \
+	  openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/reports/3_place.def doc/images/xbar_slice_place.png 160 700 $(picture_lef)
+
+# Continuous integration: the bench and its mutants on the RTL, the flow's
+# part above, and the early sign-off of every level, on the quadrant's global
+# placement, the arbiter's detailed placement and the top's netlist.
+SIGNOFF_CORES ?= 4
+ci_out = $(BUILD)/signoff/ci
+
+.PHONY: ci ci-function ci-early
+ci:
+	$(MAKE) -j3 ci-function ci-flow xbar_slice-synth
+	$(MAKE) ci-early
+
+ci-function:
+	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice
+	signoff run signoff/xbar_quadrant.toml --only lock,design --out $(ci_out)/xbar_quadrant
+	signoff run signoff/xbar_arbiter.toml --only lock,design --out $(ci_out)/xbar_arbiter
+
+ci-early: xbar_quadrant-place xbar_arbiter-place xbar_slice-synth
+	signoff run signoff/xbar_quadrant.toml --early $(BUILD)/xbar_quadrant/results/3_place.odb -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_quadrant.early
+	signoff run signoff/xbar_arbiter.toml --early $(BUILD)/xbar_arbiter/results/3_place.odb -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_arbiter.early
+	signoff run signoff/xbar_slice.toml --early $(BUILD)/xbar_slice/results/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice.early
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 

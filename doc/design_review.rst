@@ -149,3 +149,38 @@ items are named by their check, and the B0 items come with the B0 change.
        output, and the specification states the round-robin bound for a
        contended one.
      - ``latency`` run, and ``contention`` run, which checks the bound
+
+Changes after the review
+========================
+
+The changes below were made during design work. Each was checked as the table
+says, but none has yet had a review by reviewers outside the design work, so
+each stays open until it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Change
+     - Reason
+     - Checked by
+   * - The arbiter has one 32-input round-robin picker per index. Picker k
+       serves output k in the grant phases and input k in the accept phases.
+     - Grant and accept never run in the same cycle, so one picker per index
+       saves about 5,400 cells and keeps the grant and accept of one index
+       together, which shortens the 32x32 transpose.
+     - every bench run, with the A0 pointer rule checked against the
+       reference model each cycle; ``workload`` (32 matches a slot)
+   * - A pointer holds the last accepted partner and the search starts one
+       above it, in place of holding one past the partner.
+     - This removes the +1 from the pointer update, so the pointer shares its
+       encoder with the pair record. Behaviour at the ports is unchanged.
+     - ``contention``, ``random`` and ``workload`` runs
+   * - The 160 input bits of each delay-line entry are clock-gated by the
+       entry's write select.
+     - This removes about 1,280 multiplexer cells from the arbiter.
+     - ``offset`` and ``workload`` runs
+   * - The top's core scan ports have 10% of the period in func mode.
+     - They carry no data while ``scan_en`` is low, and a chain's ends lie up
+       to 900 um up the column.
+     - top placement (run trial-place-2)

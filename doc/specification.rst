@@ -679,43 +679,54 @@ and control and buffers bring the estimate to about 5,100 um2. Each SRAM is
      - 20,886
      - 118 x 177
 
-These figures are first estimates. The first synthesis replaces them, and the
-outline is set from the measured area at RTL freeze. At 16 cells the arbiter's
-delay line also doubles, by about 1,540 flops. You fill the table below from
-the first synthesis.
+These figures were first estimates. The first synthesis replaced them, as the
+table below shows, and the outline is set from the measured area at RTL
+freeze. At 16 cells the arbiter's delay line also doubles, by about 1,540
+flops.
 
-.. list-table:: Measured at the first synthesis
+.. list-table:: Measured at the first synthesis (run trial-place-1)
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 14 12 16 12 16 14
 
    * - Level
-     - Cells
+     - Cells (without buffers)
      - Flops
      - Cell area after scan (um2)
      - SRAM area (um2)
-     - Core (um)
-     - Utilization
+     - Die (um)
+     - Starting utilization
    * - quadrant
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 33,130 (29,489)
+     - 8,311
+     - 5,692
      - 3,745
-     - not yet set
-     - not yet measured
+     - 118.80 x 178.20
+     - 45.96%
    * - arbiter
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 34,586 (32,203)
+     - 6,052
+     - 4,980
      - none
-     - not yet set
-     - not yet measured
+     - 81.54 x 122.31
+     - 52.21%
    * - top (own)
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 18,380 (17,665)
+     - 7,300
+     - 3,418
      - none
-     - not yet set
-     - not yet measured
+     - 206.01 x 897.48
+     - not applicable
+
+The cell counts include the 16 SRAMs of a quadrant. The slice synthesizes to
+about 185,500 cells (4 x 33,130 + 34,586 + 18,380), not the planned 125,000,
+for three reasons. Every ASAP7 flop that suits scan has only an inverted
+output, so each register of a plain pipeline brings an inverter (about 2,600
+in a quadrant and 7,200 in the top). The arbiter holds 6,052 flops (matrix,
+snapshot, grant registers and the delay line) against about 3,000 in the
+estimate. Synthesis adds about 3,600 buffers to a quadrant. A staging depth of
+16 cells would only add to the count, so ``STAGING_CELLS`` stays at 8, the
+least that is accepted, and the estimate of 125,000 cells is corrected to about
+185,000. The die grows from about 200 x 830 um to 206 x 897 um.
 
 Partitions
 ----------
