@@ -49,3 +49,13 @@ tree and routing, which no run has reached yet.
      - not run
      - not run
      - 5,048
+   * - trial-place-2
+     - 68fe8cd
+     - xbar_slice
+     - detailed placement
+     - +23.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,039

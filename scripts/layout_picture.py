@@ -13,6 +13,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = abstracts
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_obstructions = False
 
 # draw the whole hierarchy
 print(f"drawing {definition}")
