@@ -134,12 +134,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# The flow's own checks must each stop on a fault planted in the quadrant's
+# global placement.
+.PHONY: xbar_quadrant-flow-checks-bad
+xbar_quadrant-flow-checks-bad: $(xbar_quadrant_dir)/results/3_3_place_gp.odb tests/cases/flow_checks_bad.tcl
+	@echo "== xbar_quadrant: flow checks on planted faults"
+	$(xbar_quadrant_orfs) RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/flow_checks_bad.tcl RUN_LOG_NAME_STEM=flow_checks_bad run
+
 # The flow's part of continuous integration: the quadrant placed and held to
 # its targets, and the check seen to fail on a faulty floorplan. The keep-out
 # target needs legal cells, so the check reads the detailed placement.
 .PHONY: ci-flow
 ci-flow:
-	$(MAKE) xbar_quadrant-check xbar_quadrant-check-bad
+	$(MAKE) xbar_quadrant-check xbar_quadrant-check-bad xbar_quadrant-flow-checks-bad
 
 # Layout picture of the placed top for the documents. The committed copy is
 # made by this rule and renewed by hand after a run that moves the layout.
@@ -155,14 +162,15 @@ picture: xbar_slice-place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/reports/3_place.def doc/images/xbar_slice_place.png 160 700 $(picture_lef)
 
 # Continuous integration: the bench and its mutants on the RTL, the flow's
-# part above, and the early sign-off of every level, on the quadrant's global
-# placement, the arbiter's detailed placement and the top's netlist.
+# part above, and the early sign-off of every level, on the partitions'
+# detailed placements and the top's netlist. One make builds them all, so
+# that no stage is built twice at once.
 SIGNOFF_CORES ?= 4
 ci_out = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-early
 ci:
-	$(MAKE) -j3 ci-function ci-flow xbar_slice-synth
+	$(MAKE) -j3 ci-function xbar_quadrant-check xbar_quadrant-check-bad xbar_quadrant-flow-checks-bad xbar_slice-synth
 	$(MAKE) ci-early
 
 ci-function:
