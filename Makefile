@@ -173,7 +173,7 @@ ci:
 	$(MAKE) -j3 ci-function xbar_quadrant-check xbar_quadrant-check-bad xbar_quadrant-flow-checks-bad xbar_slice-synth
 	$(MAKE) ci-early
 
-ci-function:
+ci-function: four-state four-state-bad
 	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice
 	signoff run signoff/xbar_quadrant.toml --only lock,design --out $(ci_out)/xbar_quadrant
 	signoff run signoff/xbar_arbiter.toml --only lock,design --out $(ci_out)/xbar_arbiter
@@ -187,3 +187,5 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+include tests/checks.mk
