@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Each pin is given by the point where its track meets the die edge, which ppl
 # then reports as moved by half the pin length.
