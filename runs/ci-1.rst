@@ -1,0 +1,34 @@
+================================
+ci-1 and ci-2: first CI trials
+================================
+
+``.ci/run`` was run on clean checkouts with an empty ``HOME`` and an empty
+``build`` folder.
+
+ci-1, on commit bb76df8, started the sign-off checks, the quadrant's flow and
+the top's synthesis as three jobs of one make, but the flow part called make
+again. Both makes then synthesized the quadrant at once, and one of them
+stopped:
+
+.. code-block:: text
+
+   make[2]: *** [/opt/orfs/flow/Makefile:406: do-1_synth] Error 1
+   make[1]: *** [Makefile:137: .../build/xbar_quadrant/results/1_synth.odb] Error 2
+
+The ``ci`` target now names every flow target in a single make, which builds
+each stage once. ci-2, on commit 79062a9, passed in 18 min 56 s of wall time
+(87 min of CPU): lock, design, bench (12 runs) and mutants on the slice,
+lock and design on the partitions, the quadrant and arbiter placed, the
+floorplan check and the flow checks seen failing on their planted faults, and
+the early sign-off of every level.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 733 s
+   figures: bench_throughput_gbps=2048 bench_egress_latency_cycles=5 bench_grant_latency_cycles=17
+   Every flow check failed on its fault
+
+The four-state check joined CI in commit 4cb0d55; it was run alone from a
+clean tree (pass, and fail on its planted fault) but not yet in a whole CI
+trial.

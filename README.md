@@ -1,0 +1,90 @@
+# Surgeonfish-XBAR
+
+Surgeonfish-XBAR is one plane of a fabric chip: a 32-port crossbar slice with
+64-bit ports and its request-grant arbiter, for ASAP7 at 1.0 GHz. In every
+8-cycle slot the arbiter matches inputs to outputs with three round-robin
+grant-accept iterations over a 32x32 request matrix and returns the match to
+the line cards as grants. Each quadrant stages the granted cells in two-port
+SRAM FIFOs and, `schedule_offset` slots later, switches them through pipelined
+16:1 AND-OR trees. The top merges each output's two quadrants and registers
+egress. At full load the slice moves 2,048 Gb/s.
+
+The design has three levels: four identical `xbar_quadrant` partitions (16
+SRAMs each), one `xbar_arbiter` and the top `xbar_slice`. A metal-only B0
+stepping follows A0 and is scripted on the routed A0 databases. The
+specification is in [doc/specification.rst](doc/specification.rst), the ports
+and registers in [doc/interface.rst](doc/interface.rst), and the review of the
+plan in [doc/design_review.rst](doc/design_review.rst).
+
+<img src="doc/images/xbar_slice_place.png" width="120" alt="Placed top: four quadrants above the arbiter, with the ingress strip to the west and the egress strip to the east">
+
+The picture shows the placed top of run trial-place-2: from north to south
+`u_quadrant_in0_out0`, `u_quadrant_in1_out0`, `u_quadrant_in1_out1`,
+`u_quadrant_in0_out1` and `u_arbiter`, with the ingress strip to the west and
+the egress strip to the east.
+
+## Status
+
+The design is not signed off. Every level is synthesized and placed at full
+size, and the bench passes on the RTL. No level has a clock tree, routing or
+GDS yet, so sign-off has run only its function, lock and early checks.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS (placement, ideal clock) | worst slack no worse than -50 ps | quadrant +140.0 ps, arbiter +19.9 ps, top +23.5 ps | trial-place-1, 449db87; top trial-place-2, 68fe8cd |
+| Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | ci-2, 79062a9 |
+| First beat at egress after slot start | at most 6 cycles | 5 cycles | ci-2 |
+| Grant after an unopposed request | at most 24 cycles | 17 cycles | ci-2 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | mutants-2, 10160d1 |
+| Starting utilization, quadrant / arbiter | 46% / 52% | 45.96% / 52.21% | trial-place-1 |
+| Partition outline | 2:3, west and east long | 118.80 x 178.20 um, 81.54 x 122.31 um | trial-place-1 |
+| Channels between partitions | at most 12 um | 10.0 um | trial-place-2 |
+| SLVT share | at most 25% of cells | 0% (LVT only) | trial-place-1 |
+| Spares per level | at least 2%, every point within 20 um | 2.66%, 2.67%, 12.8%; 17.1, 10.2, 16.5 um | trial-place-1, trial-place-2 |
+| Scan chains | one domain, about 1,000 flops each | 923, 871 and 962 flops at most | trial-place-1, trial-place-2 |
+| Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement | trial-place-1 |
+| Hold at FF, static IR drop, DRC, LVS, equivalence | pass | not run | |
+
+The slice synthesizes to about 185,500 cells, against the planned 125,000; the
+specification explains why and keeps `STAGING_CELLS` at 8.
+
+Open items stand in [signoff/pending](signoff/pending). Runs and their records
+are in [runs/](runs/runs.rst).
+
+## Building
+
+`make` takes every level from RTL through detailed placement in `build/`:
+the partitions first, then their LEF and Liberty views, then the top. Targets
+per level are `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global_place`,
+`LEVEL-place` and `LEVEL-check`. A stage reruns when the content of its inputs
+changes. `NUM_CORES` sets the threads of each run (4 by default).
+
+The test command is `.ci/run`, which calls `make ci`. It runs the four-state
+reset simulation and its failing case, the sign-off command's lock, design,
+bench and mutant checks, places both partitions, holds the quadrant to the
+floorplan and scan targets, shows that check and the flow's own checks
+failing on planted faults, synthesizes the top, and runs the early sign-off of
+every level. `tests/run_bench.sh` builds and runs the bench alone.
+
+The project's own checks cover what the sign-off command does not measure:
+
+| Check | Target | Seen failing on |
+|---|---|---|
+| `make four-state` | no control output of the top unknown after reset (Icarus) | `tests/cases/four_state_bad_snapshot_reset.patch` |
+| `make scan-shift` | every chain of every placed level shifts with its listed length and polarity | `tests/cases/scan_shift_bad_xbar_quadrant.tcl` |
+| `make LEVEL-check` | utilization, aspect, keep-outs, pin sides, macro orientation, chains, spares, routing layers | `tests/cases/check_floorplan_bad_xbar_quadrant.tcl` |
+| flow checks in every stage | no constraint matching nothing, no unconstrained endpoint, legal macros, connected supplies | `tests/cases/flow_checks_bad.tcl` |
+
+Flat timing across the levels, clock skew and insertion delay, and the split
+of static IR drop need routed levels and are not written yet.
+
+## Tools
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off command, configured in `signoff/` |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | floorplan, placement, views |
+| Yosys with `read_slang` | synthesis |
+| Verilator | the bench |
+| KLayout Python module (`$PYTHON_EXE`) | the layout picture |
+| ASAP7 platform of OpenROAD-flow-scripts | cells, SRAM views, technology |
