@@ -1,7 +1,7 @@
 # Slice sign-off
 
 include = "signoff/xbar_slice.limits.toml"
-design = "designs/xbar_slice.json"
+design = "design.json"
 
 [files]
 synth = "build/xbar_slice/results/1_2_yosys.v"
