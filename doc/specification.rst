@@ -741,7 +741,9 @@ SRAMs.
 The arbiter sits 10 um above the south die edge. That strip holds the top's
 port buffers for the 416 request and grant ports and the arbiter's clock tap.
 The request and grant registers lie along the arbiter's south pins, and the
-schedule output registers and the ring stage lie on its north side.
+schedule output registers lie on its north side. The ring pins are on the
+south edge with the clocks and resets, since the ring runs at 100 MHz and its
+wires need no placement of their own.
 
 Top
 ---
