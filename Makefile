@@ -174,7 +174,7 @@ ci:
 	$(MAKE) ci-early
 
 ci-function: four-state four-state-bad
-	signoff run signoff/xbar_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice
+	signoff run signoff/xbar_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice
 	signoff run signoff/xbar_quadrant.toml --only lock,design --out $(ci_out)/xbar_quadrant
 	signoff run signoff/xbar_arbiter.toml --only lock,design --out $(ci_out)/xbar_arbiter
 
