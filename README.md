@@ -36,6 +36,7 @@ GDS yet, so sign-off has run only its function, lock and early checks.
 | First beat at egress after slot start | at most 6 cycles | 5 cycles | ci-2 |
 | Grant after an unopposed request | at most 24 cycles | 17 cycles | ci-2 |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | mutants-2, 10160d1 |
+| Coverage of the RTL, lines / branches | 90% / 90% | 100% / 100% | coverage-1, 9fd7d3b |
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.96% / 52.21% | trial-place-1 |
 | Partition outline | 2:3, west and east long | 118.80 x 178.20 um, 81.54 x 122.31 um | trial-place-1 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2 |
@@ -61,7 +62,7 @@ changes. `NUM_CORES` sets the threads of each run (4 by default).
 
 The test command is `.ci/run`, which calls `make ci`. It runs the four-state
 reset simulation and its failing case, the sign-off command's lock, design,
-bench and mutant checks, places both partitions, holds the quadrant to the
+bench, coverage and mutant checks, places both partitions, holds the quadrant to the
 floorplan and scan targets, shows that check and the flow's own checks
 failing on planted faults, synthesizes the top, and runs the early sign-off of
 every level. `tests/run_bench.sh` builds and runs the bench alone.
