@@ -37,44 +37,68 @@ common_floorplan = $(addprefix flow/common/,analysis.tcl checks.tcl floorplan.tc
 common_place = $(addprefix flow/common/,analysis.tcl checks.tcl reports.tcl global_place.tcl resize.tcl detail_place.tcl) \
   scripts/spares.tcl scripts/spare_record.tcl scripts/scan_stitch.tcl
 
+# The stages after placement read their own settings, which add the fast
+# corner, so that placement stays as it was made.
+closing_common = flow/common/closing.mk $(addprefix flow/common/,analysis.tcl reports.tcl corner_reports.tcl)
+common_cts = $(closing_common) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl
+common_global_route = $(closing_common) flow/common/global_route.tcl
+common_detail_route = $(closing_common) flow/common/checks.tcl flow/common/detail_route.tcl
+common_final = $(closing_common) flow/common/final_report.tcl
+view_corners = slow typical fast
+
 # The top reads the placed partitions through their views, in place of their
 # own RTL files.
 xbar_slice_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/$(level).lib \
   $(abspath $(BUILD))/$(level)/results/$(level).lef)
 xbar_slice_rtl = $(filter-out $(addprefix rtl/,$(addsuffix .sv,$(PARTITIONS))),$(RTL_FILES))
 
-# $(1) level. ORFS runs the steps of one call in order, so a parallel make
-# must not hand its jobs down to it.
+# $(1) level, $(2) its configuration file. ORFS runs the steps of one call in
+# order, so a parallel make must not hand its jobs down to it.
+orfs_call = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/$(2) \
+  WORK_HOME=$($(1)_dir) \
+  RESULTS_DIR=$($(1)_dir)/results \
+  LOG_DIR=$($(1)_dir)/logs \
+  REPORTS_DIR=$($(1)_dir)/reports \
+  OBJECTS_DIR=$($(1)_dir)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  XBAR_BUILD=$(abspath $(BUILD)) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  VERILOG_FILES='$(abspath $($(1)_rtl))' \
+  SDC_FILE=$(abspath $($(1)_sdc)) \
+  XBAR_SDC=$(abspath $($(1)_sdc))
+
+# $(1) level
 define level_rules
 $(1)_dir := $(abspath $(BUILD))/$(1)
 $(1)_rtl ?= $(RTL_FILES)
 $(1)_sdc := $(SDC_DIR)/$(1).func.sdc
 $(1)_config := flow/common/config.mk flow/$(1)/config.mk
-$(1)_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$$($(1)_dir) \
-  RESULTS_DIR=$$($(1)_dir)/results \
-  LOG_DIR=$$($(1)_dir)/logs \
-  REPORTS_DIR=$$($(1)_dir)/reports \
-  OBJECTS_DIR=$$($(1)_dir)/objects \
-  NUM_CORES=$(NUM_CORES) \
-  XBAR_BUILD=$(abspath $(BUILD)) \
-  DONT_USE_CELLS='$(DONT_USE)' \
-  VERILOG_FILES='$$(abspath $$($(1)_rtl))' \
-  SDC_FILE=$(abspath $$($(1)_sdc)) \
-  XBAR_SDC=$(abspath $$($(1)_sdc))
+$(1)_orfs = $$(call orfs_call,$(1),config.mk)
+$(1)_closing = $$(call orfs_call,$(1),closing.mk)
+$(1)_closing_config := $$($(1)_config) flow/$(1)/closing.mk
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-views $(1)-check $(1)-check-bad
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-final-views
 $(1)-synth: $$($(1)_dir)/results/1_synth.odb
 $(1)-views: $$($(1)_dir)/results/$(1).lib
 $(1)-floorplan: $$($(1)_dir)/results/2_floorplan.odb
 $(1)-global_place: $$($(1)_dir)/results/3_3_place_gp.odb
 $(1)-place: $$($(1)_dir)/results/3_place.odb
+$(1)-cts: $$($(1)_dir)/results/4_cts.odb
+$(1)-global_route: $$($(1)_dir)/results/5_1_grt.odb
+$(1)-route: $$($(1)_dir)/results/5_route.odb
+$(1)-final: $$($(1)_dir)/results/6_final.odb
+$(1)-gds: $$($(1)_dir)/results/6_final.gds
+$(1)-final-views: $$(foreach corner,$(view_corners),$$($(1)_dir)/results/$(1)_$$(corner).lib)
 
-# record input content, so that a stage reruns only when it changed
+# Record input content, so that a stage reruns only when it changed. The
+# inputs are written under a name of their own and then moved, because two
+# runs that share a level may record them at once.
 $$($(1)_dir)/stamps/synth: $$($(1)_rtl) $$($(1)_config) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$($(1)_rtl); $$($(1)_orfs) $(addprefix print-,$(synth_variables)); } > $$@.inputs
+	@{ sha256sum $$($(1)_rtl); $$($(1)_orfs) $(addprefix print-,$(synth_variables)); } > $$@.inputs.$$$$$$$$ \
+	  && mv $$@.inputs.$$$$$$$$ $$@.inputs
 	@sha256sum < $$@.inputs | cmp -s - $$@ || sha256sum < $$@.inputs > $$@
 
 $$($(1)_dir)/stamps/floorplan: $(common_floorplan) $$(wildcard flow/$(1)/*.tcl) $$($(1)_config) $$($(1)_sdc) FORCE
@@ -82,6 +106,22 @@ $$($(1)_dir)/stamps/floorplan: $(common_floorplan) $$(wildcard flow/$(1)/*.tcl) 
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
 
 $$($(1)_dir)/stamps/place: $(common_place) $$($(1)_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+$$($(1)_dir)/stamps/cts: $(common_cts) $$($(1)_closing_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+$$($(1)_dir)/stamps/global_route: $(common_global_route) $$($(1)_closing_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+$$($(1)_dir)/stamps/detail_route: $(common_detail_route) $$($(1)_closing_config) $$($(1)_sdc) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
+
+$$($(1)_dir)/stamps/final: $(common_final) $$($(1)_closing_config) $$($(1)_sdc) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
 
@@ -108,6 +148,46 @@ $$($(1)_dir)/results/3_3_place_gp.odb: $$($(1)_dir)/results/2_floorplan.odb $$($
 $$($(1)_dir)/results/3_place.odb: $$($(1)_dir)/results/3_3_place_gp.odb
 	@echo "== $(1): detailed placement"
 	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock tree, then timing repair at both corners
+$$($(1)_dir)/results/4_cts.odb: $$($(1)_dir)/results/3_place.odb $$($(1)_dir)/stamps/cts
+	@echo "== $(1): clock tree"
+	rm -f $$($(1)_dir)/results/4_* $$($(1)_dir)/results/5_* $$($(1)_dir)/results/6_*
+	$$($(1)_closing) do-cts
+
+# global routing with repair from its parasitics
+$$($(1)_dir)/results/5_1_grt.odb: $$($(1)_dir)/results/4_cts.odb $$($(1)_dir)/stamps/global_route
+	@echo "== $(1): global routing"
+	rm -f $$($(1)_dir)/results/5_* $$($(1)_dir)/results/6_*
+	$$($(1)_closing) do-5_1_grt
+
+# detailed routing and filler cells
+$$($(1)_dir)/results/5_route.odb: $$($(1)_dir)/results/5_1_grt.odb $$($(1)_dir)/stamps/detail_route
+	@echo "== $(1): detailed routing"
+	rm -f $$($(1)_dir)/results/5_2_* $$($(1)_dir)/results/5_3_* $$($(1)_dir)/results/5_route.* \
+	  $$($(1)_dir)/results/6_*
+	$$($(1)_closing) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction and final report
+$$($(1)_dir)/results/6_final.odb: $$($(1)_dir)/results/5_route.odb $$($(1)_dir)/stamps/final
+	@echo "== $(1): final report"
+	rm -f $$($(1)_dir)/results/6_*
+	$$($(1)_closing) do-finish
+
+$$($(1)_dir)/results/6_final.gds: $$($(1)_dir)/results/6_final.odb
+	@echo "== $(1): layout stream"
+	$$($(1)_closing) do-gds
+
+# Views from the routed database for each corner, each in a session of its
+# own. With several corners loaded, every view gets the slow corner's clock
+# to output delay.
+$$(foreach corner,$(view_corners),$$($(1)_dir)/results/$(1)_$$(corner).lib) $$($(1)_dir)/results/6_final.lef &: \
+  $$($(1)_dir)/results/6_final.odb flow/common/final_views.tcl
+	@echo "== $(1): routed views"
+	for corner in $(view_corners); do \
+	  $$($(1)_closing) CORNERS=$$$$corner XBAR_VIEW_CORNERS='$(view_corners)' \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/final_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner run || exit 1; \
+	done
 
 # timing and abstract views for the level above
 $$($(1)_dir)/results/$(1).lib $$($(1)_dir)/results/$(1).lef &: $$($(1)_dir)/results/3_place.odb flow/common/abstract.tcl
