@@ -2,9 +2,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off that decided something. Slack
-is setup slack at SS in func mode. Hold, overflow and DRC figures need a clock
-tree and routing, which no run has reached yet.
+Each row is one run of the flow that decided something. WNS and TNS are setup
+slack at SS in func mode, hold is the worst hold slack at FF, overflow is the
+global-route overflow and DRC the detailed router's violation count. The
+records beside this table give the cause and fix of each run, and the CI and
+mutant trials.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,23 @@ tree and routing, which no run has reached yet.
      - not run
      - not run
      - 5,039
+   * - route-1
+     - 946e8ea
+     - xbar_quadrant
+     - global route (detailed route stopped)
+     - +10.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 13,448 at 80% of the first pass
+     - 7,144
+   * - route-1
+     - 946e8ea
+     - xbar_arbiter
+     - global route (detailed route stopped)
+     - +10.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 11,064 at 40% of the second pass
+     - 5,538

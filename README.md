@@ -26,8 +26,10 @@ the egress strip to the east.
 ## Status
 
 The design is not signed off. Every level is synthesized and placed at full
-size, and the bench passes on the RTL. No level has a clock tree, routing or
-GDS yet, so sign-off has run only its function, lock and early checks.
+size, and the bench passes on the RTL. Both partitions reach global routing
+with no overflow and with setup and hold met at SS and FF (run route-1), but
+no level has finished detailed routing or has a GDS, so sign-off has run only
+its function, lock and early checks.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +46,8 @@ GDS yet, so sign-off has run only its function, lock and early checks.
 | Spares per level | at least 2%, every point within 20 um | 2.66%, 2.67%, 12.8%; 17.1, 10.2, 16.5 um | trial-place-1, trial-place-2 |
 | Scan chains | one domain, about 1,000 flops each | 923, 871 and 962 flops at most | trial-place-1, trial-place-2 |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement | trial-place-1 |
-| Hold at FF, static IR drop, DRC, LVS, equivalence | pass | not run | |
+| Setup and hold after the clock tree, at global route (SS / FF) | met | quadrant +10.5 / +9.9 ps, arbiter +10.1 / +10.0 ps, no overflow | route-1, 946e8ea |
+| Routed timing, static IR drop, DRC, LVS, equivalence | pass | not run | |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
