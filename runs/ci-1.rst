@@ -1,6 +1,6 @@
-================================
-ci-1 and ci-2: first CI trials
-================================
+========================
+ci-1 to ci-4: CI trials
+========================
 
 ``.ci/run`` was run on clean checkouts with an empty ``HOME`` and an empty
 ``build`` folder.
@@ -29,6 +29,7 @@ the early sign-off of every level.
    figures: bench_throughput_gbps=2048 bench_egress_latency_cycles=5 bench_grant_latency_cycles=17
    Every flow check failed on its fault
 
-The four-state check joined CI in commit 4cb0d55; it was run alone from a
-clean tree (pass, and fail on its planted fault) but not yet in a whole CI
-trial.
+ci-3, on commit 29565a8, added the four-state check with its failing case
+and the coverage check (100% of lines and branches), and passed in 20 min 22 s.
+ci-4, on commit 34f6afc, which adds the stages after placement to the
+Makefile without changing what CI builds, passed in 19 min 58 s.

@@ -87,8 +87,9 @@ of static IR drop need routed levels and are not written yet.
 | Tool | Use |
 |---|---|
 | `signoff` | the project's sign-off command, configured in `signoff/` |
-| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | floorplan, placement, views |
+| OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | floorplan, placement, clock tree, routing, views |
 | Yosys with `read_slang` | synthesis |
-| Verilator | the bench |
+| Verilator | the bench and the scan shift check |
+| Icarus Verilog | the four-state reset simulation |
 | KLayout Python module (`$PYTHON_EXE`) | the layout picture |
 | ASAP7 platform of OpenROAD-flow-scripts | cells, SRAM views, technology |
