@@ -196,15 +196,15 @@ module xbar_line_cards
     probe_driven[source][destination] = 1'b0;
   endtask
 
-  // send cells that no grant asked for
-  task automatic send_unrequested(input int source, input int destination, input int count);
+  // queue whole cells that no grant has asked for yet
+  task automatic queue_cells(input int source, input int destination, input int count, input int kind);
     cell_t queued;
     for (int k = 0; k < count; k++) begin
       queued.start = cycle;
       queued.grant_cycle = 0;
       queued.destination = destination;
       queued.offset = 0;
-      queued.kind = KIND_UNREQUESTED;
+      queued.kind = kind;
       queued.sequence_number = sequence_counter[source];
       queued.length = CELL_BEATS;
       queued.without_sop = 1'b0;
@@ -213,21 +213,14 @@ module xbar_line_cards
     end
   endtask
 
+  // send cells that no grant asked for
+  task automatic send_unrequested(input int source, input int destination, input int count);
+    queue_cells(source, destination, count, KIND_UNREQUESTED);
+  endtask
+
   // send cells now that later grants for this output will take
   task automatic send_ahead(input int source, input int destination, input int count);
-    cell_t queued;
-    for (int k = 0; k < count; k++) begin
-      queued.start = cycle;
-      queued.grant_cycle = 0;
-      queued.destination = destination;
-      queued.offset = 0;
-      queued.kind = KIND_AHEAD;
-      queued.sequence_number = sequence_counter[source];
-      queued.length = CELL_BEATS;
-      queued.without_sop = 1'b0;
-      sequence_counter[source]++;
-      push_cell(source, queued);
-    end
+    queue_cells(source, destination, count, KIND_AHEAD);
     ahead[source][destination] += count;
   endtask
 
