@@ -23,7 +23,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/xbar_quadrant/macros.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export XBAR_MACRO_ORIENT = MY
-export PDN_TCL = $(PROJECT_ROOT)/flow/xbar_quadrant/pdn.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/common/partition_pdn.tcl
 
 # scan chains as clock:first:last port index
 export XBAR_SCAN_CHAINS = core_clk:0:8 ring_clk:9:9

@@ -9,25 +9,21 @@ set height [expr { [[$block getDieArea] dy] / double($dbu) }]
 set lanes 16
 set band [expr { $height / $lanes }]
 
-# The partition grid's M6 straps, given here by the grid's own width,
-# spacing, pitch and first center above the core's lower edge, run to the die
-# edge. An M6 lane pin on a track within a strap or its spacing shorts to it,
-# which detailed routing cannot repair, so those tracks are taken out first.
-set strap_width 0.288
-set strap_spacing 0.096
-set strap_pitch 5.4
-set strap_offset 0.513
+# The partition grid's M6 straps run to the die edge, 0.288 um wide, centered
+# 0.513 and 0.897 um above the core's lower edge and every 5.4 um above. An
+# M6 lane pin on a track within a strap or its spacing shorts to it, which
+# detailed routing cannot repair, so those tracks are taken out first.
 set tech [[ord::get_db] getTech]
 set grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$grid getGridPatternY 0] track_origin track_count track_step
 set core_bottom [[$block getCoreArea] yMin]
-set clearance [expr { round(($strap_width / 2 + 0.15) * $dbu) }]
+set clearance [expr { round((0.288 / 2 + 0.15) * $dbu) }]
 for { set index 0 } { $index < $track_count } { incr index } {
-  set offset [expr { fmod($track_origin + $index * $track_step - $core_bottom, $strap_pitch * $dbu) }]
+  set offset [expr { fmod($track_origin + $index * $track_step - $core_bottom, 5.4 * $dbu) }]
   if { $offset < 0 } {
-    set offset [expr { $offset + $strap_pitch * $dbu }]
+    set offset [expr { $offset + 5.4 * $dbu }]
   }
-  foreach center [list $strap_offset [expr { $strap_offset + $strap_width + $strap_spacing }]] {
+  foreach center {0.513 0.897} {
     if { abs($offset - $center * $dbu) <= $clearance } {
       set ::edge_pins_used(west,M6,$index) 1
       set ::edge_pins_used(east,M6,$index) 1
