@@ -49,4 +49,10 @@ export PLACE_DENSITY = 0.55
 
 # The partition views block M1 to M6 over half the die, and the placer counts
 # every tile there as overflowed, so its congestion spreading never converges.
+# Timing-driven placement buffered the lane nets along the partitions' pin
+# column, where the lane drivers placed after it could no longer spread them,
+# so placement here is driven by wire length alone, and the resize step
+# buffers the nets once the drivers stand.
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/global_place.tcl

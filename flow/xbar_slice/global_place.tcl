@@ -1,0 +1,4 @@
+# Slice global placement
+
+source $::env(PROJECT_ROOT)/flow/xbar_slice/lane_drivers.tcl
+source $::env(PROJECT_ROOT)/flow/common/global_place.tcl
