@@ -97,9 +97,15 @@ foreach inst [lsort -command { apply { { a b } { string compare [$a getName] [$b
 
       # Move the merge cells that the receiver drives into its column, so that
       # the run between the two rows of a merge pair stays there too.
-      foreach load [[$block findNet lane_receive_${buffer}_net] getITerms] {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          set receiver [$load getInst]
+        }
+      }
+      set receiver_net [[$receiver getFirstOutput] getNet]
+      foreach load [$receiver_net getITerms] {
         set cell [$load getInst]
-        if { [$load isInputSignal] && [$cell getName] != "lane_receive_$buffer" } {
+        if { [$load isInputSignal] && $cell != $receiver } {
           lassign [$cell getLocation] cell_x cell_y
           $cell setLocation [expr { round($x * $dbu) }] $cell_y
         }
