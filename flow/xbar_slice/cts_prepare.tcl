@@ -48,6 +48,16 @@ set clock_net [$clock_port getNet]
 lassign [box_center [$clock_port getBBox]] port_x port_y
 set root_y [expr { [$core yMin] + 2 * $dbu }]
 
+# The east branches start in the middle of the east strip.
+set column_right [$core xMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set column_right [expr { max($column_right, [[$inst getBBox] xMax]) }]
+  }
+}
+set column_middle [expr { ($trunk_x + $column_right) / 2 }]
+set east_x [expr { ($column_right + [$core xMax]) / 2 }]
+
 # one node below each partition, at the middle of its channel or strip
 set nodes {}
 foreach inst [$block getInsts] {
@@ -94,12 +104,16 @@ foreach node $nodes {
   }
   set tap_net [trunk_buffer clktap_$index $pin_x $node_y $net]
   $pin connect $tap_net
-  set branch_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $net]
-  lappend ::slice_trunk_nodes [list $name $node_y [$tap_net getName] [$branch_net getName]]
+  set west_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $net]
+  set east_net [trunk_buffer clkbranch_east_$index $east_x $node_y $net]
+  lappend ::slice_trunk_nodes [list $name $node_y [$tap_net getName] \
+    [list [$west_net getName] [$east_net getName]]]
   incr index
 }
 
-# Move each register and clock gate to the branch of the nearest node.
+# Move each register and clock gate to the branch of the nearest node on its
+# own side of the column. A leaf that took sinks from both strips ran its
+# clock net across a partition, where no horizontal layer is free.
 set moved 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -107,24 +121,44 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [box_center [$inst getBBox]] x y
+  set side [expr { $x < $column_middle ? 0 : 1 }]
   set best ""
   foreach node $::slice_trunk_nodes {
     set distance [expr { abs($y - [lindex $node 1]) }]
     if { $best == "" || $distance < $best_distance } {
-      set best [lindex $node 3]
+      set best [lindex $node 3 $side]
       set best_distance $distance
     }
   }
   $iterm connect [$block findNet $best]
   incr moved
 }
-puts "Clock tree: trunk of [llength $nodes] chains of $stages buffers, $moved sinks on [llength $nodes] branches"
+
+# drop a branch that took no sink
+set kept {}
+set branch_count 0
+foreach node $::slice_trunk_nodes {
+  set branches {}
+  foreach branch_net [lindex $node 3] {
+    set net [$block findNet $branch_net]
+    if { [llength [$net getITerms]] > 1 } {
+      lappend branches $branch_net
+      incr branch_count
+    } else {
+      odb::dbInst_destroy [[$net getFirstOutput] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  lappend kept [lreplace $node 3 3 $branches]
+}
+set ::slice_trunk_nodes $kept
+puts "Clock tree: trunk of [llength $nodes] chains of $stages buffers, $moved sinks on $branch_count branches"
 
 # The tree builder builds the register branches, the clock gates' outputs
 # and the ring clock, and leaves the trunk and taps as they are.
 set clock_nets {}
 foreach node $::slice_trunk_nodes {
-  lappend clock_nets [lindex $node 3]
+  lappend clock_nets {*}[lindex $node 3]
 }
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {

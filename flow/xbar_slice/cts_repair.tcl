@@ -102,40 +102,53 @@ for { set round 1 } { $round <= 2 } { incr round } {
   estimate_parasitics -placement
   set arrivals {}
   foreach node $::slice_trunk_nodes {
-    lassign $node name node_y tap_net branch_net
+    lassign $node name node_y tap_net branch_nets
     set inst [$block findInst $name]
     set partition [mean_clock_arrival [get_pins -filter "direction == input" $name/*]]
     if { $partition == "" } {
       utl::error FLW 772 "No timed input of $name on core_clk."
     }
     set partition [expr { $partition + [view_insertion [[$inst getMaster] getName]] }]
-    set registers {}
-    foreach register [branch_registers [$block findNet $branch_net]] {
-      lappend registers {*}[get_pins -quiet $register/D]
+    set tops {}
+    foreach branch_net $branch_nets {
+      set registers {}
+      foreach register [branch_registers [$block findNet $branch_net]] {
+        lappend registers {*}[get_pins -quiet $register/D]
+      }
+      lappend tops [mean_clock_arrival $registers]
     }
-    set top [mean_clock_arrival $registers]
-    lappend arrivals [list $name $partition $top]
+    lappend arrivals [list $name $partition $tops]
   }
   set target 0.0
   foreach arrival $arrivals {
-    lassign $arrival name partition top
-    set target [expr { max($target, $partition, $top == "" ? 0.0 : $top) }]
+    lassign $arrival name partition tops
+    set target [expr { max($target, $partition) }]
+    foreach top $tops {
+      set target [expr { max($target, $top == "" ? 0.0 : $top) }]
+    }
   }
   set added 0
   foreach arrival $arrivals node $::slice_trunk_nodes {
-    lassign $arrival name partition top
-    lassign $node name node_y tap_net branch_net
+    lassign $arrival name partition tops
+    lassign $node name node_y tap_net branch_nets
     set tap [expr { int(($target - $partition) / $stage_delay) }]
-    set branch [expr { $top == "" ? 0 : int(($target - $top) / $stage_delay) }]
-    puts [format "Clock tree: round %d, %s at %.1f ps with its insertion, its branch at %s ps, target %.1f, pads %d and %d" \
-      $round $name $partition [expr { $top == "" ? "none" : [format %.1f $top] }] $target $tap $branch]
     if { $tap > 0 } {
       pad_buffer [[[$block findNet $tap_net] getFirstOutput] getInst] $tap
     }
-    if { $branch > 0 } {
-      pad_buffer [[[$block findNet $branch_net] getFirstOutput] getInst] $branch
+    set report [format "Clock tree: round %d, %s at %.1f ps with its insertion, target %.1f, %d pads" \
+      $round $name $partition $target $tap]
+    incr added $tap
+    foreach top $tops branch_net $branch_nets {
+      set side [expr { [string match clkbranch_east_* $branch_net] ? "east" : "west" }]
+      set branch [expr { $top == "" ? 0 : int(($target - $top) / $stage_delay) }]
+      append report [format ", %s branch at %s ps, %d pads" $side \
+        [expr { $top == "" ? "none" : [format %.1f $top] }] $branch]
+      if { $branch > 0 } {
+        pad_buffer [[[$block findNet $branch_net] getFirstOutput] getInst] $branch
+      }
+      incr added $branch
     }
-    incr added [expr { $tap + $branch }]
+    puts $report
   }
   if { $added == 0 } {
     break
