@@ -221,9 +221,10 @@ sop. The line register one edge later raises the lane valid of only that output
 half's quadrant for the whole cell, so each quadrant receives only the cells
 for its outputs. Both quadrants of an input half see the same data and sop.
 
-Inputs 0 to 15 feed rows 1 and 4 at the two ends of the column, so their line
-registers sit at mid-column in the west strip and drive the long lines in both
-directions. The line registers of inputs 16 to 31 sit in front of rows 2 and 3.
+Inputs 0 to 15 feed rows 1 and 4 at the two ends of the column, and inputs 16
+to 31 feed rows 2 and 3. Each line register drives its two rows through a lane
+driver in front of each quadrant pin (see Top), so its long line runs up the
+west strip between the two drivers.
 In the table, e is the edge at which a beat is sampled at the ingress pin.
 
 .. list-table::
@@ -807,8 +808,25 @@ egress registers. Their first sizes were about 50 um and 35 um, to be set from
 the first global route. That route (run route-4, a trial on views of the
 partitions' global-route databases) overflowed most in the middle of the
 west strip, where the lines of inputs 16 to 31 reach rows 2 and 3 and the
-mid-column stage of inputs 0 to 15 passes, so the west strip is now 70 um.
-The first estimate of the die was about 200 x 830 um.
+lines of inputs 0 to 15 pass, so the west strip is now 70 um. The first
+estimate of the die was about 200 x 830 um.
+
+The global routes of the first runs showed two faults of the floorplan that
+no strip width cures (run route-6). The Steiner trunk of a lane net that
+reaches two rows runs along the pins themselves, at the partition's edge,
+where the partition leaves two tracks a column, so up to 750 nets met on one
+column edge. Each quadrant lane pin therefore has a buffer of its own in the
+strip at its height (a lane driver for each input pin, a lane receiver for
+each output pin). The buffers of one lane bit stand at the same distance from
+the partition in every row, and that distance steps with the lane and bit
+across the strip, so the runs between rows spread over the strip's width.
+Inputs 0 to 15 take the western half of the west strip and inputs 16 to 31
+the eastern half. The merge cells behind a receiver stand in its column. The
+second fault is the global router's own: it takes M7, the top of its range
+and blocked below by a partition, as blocked above too, and gave it no
+capacity over the partitions. The slice's global route therefore runs to M8
+with M8 at no capacity, so that M7 over the partitions is open and M8 still
+carries no signal, and detailed routing is held to M7.
 
 .. list-table::
    :header-rows: 1

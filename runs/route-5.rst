@@ -48,6 +48,6 @@ found nothing to swap:
    Corners vt_eco_before: fast  worst hold slack       6.3 ps
    VT ECO: 0 cells swapped to SLVT, 0 restored for hold, SLVT share 0.00 %
 
-The session ended during the rest of the final stage, so this run has no
-final report, GDS, views or sign-off run. A new machine starts the quadrant
-again from synthesis with this flow.
+The final stage completed just before the session ended. The stream, the
+views for each corner and the first whole sign-off run of this database
+followed in the next session, and route-6 records them.

@@ -151,3 +151,24 @@ mutant trials.
      - 0
      - 0 after the eighth pass
      - not read
+   * - route-6
+     - 6622de6 (RTL 80395bb), sign-off at c4115dd
+     - xbar_quadrant
+     - GDS, views, whole sign-off run (route-5 database)
+     - +47.2 in sign-off
+     - 0
+     - -7.1 (FF) in sign-off, open
+     - 0
+     - 0
+     - 7,108 (sign-off)
+   * - route-6 grid trial
+     - b4f346b, reverted
+     - xbar_quadrant
+     - global route, stopped in hold repair
+     - -155.8 at global route before repair
+     - -9,153 before repair
+     - -126.6 (FF) during repair
+     - 0
+     - not run
+     - not read
+

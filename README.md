@@ -29,24 +29,20 @@ The design is not signed off. Every level is synthesized and placed at full
 size, and the bench passes on the RTL. The arbiter is signed off: routed
 clean, with its GDS and views, its whole sign-off run gives SIGNOFF PASS
 (run route-4, flow of commit 6622de6, RTL of 80395bb, figures in
-[runs/signoff.csv](runs/signoff.csv)). The quadrant's detailed route in
-route-4 stalled at 318 faults where M6 lane pins sat under the grid's M6
-straps. The pin plan now avoids them, and the rebuilt quadrant (route-5)
-routed clean in its eighth pass and read +33.2 ps setup at SS and +6.3 ps
-hold at FF when extracted, but the session ended inside its final stage, so
-it has no GDS or sign-off run yet. The top's closing
-stages have run only as a trial on views of the partitions' global-route
-databases. That trial built the top's own clock trunk and showed the next
-work: about 800 ps of clock insertion, a core reset that reaches the
-northmost quadrant 34 ps late, and global-route overflow, first in the west
-strip (now 70 um wide) and then where nets that cross a row jog over the
-partitions.
+[runs/signoff.csv](runs/signoff.csv)). The quadrant is routed clean and
+streamed, with its views for each corner (route-5, same flow and RTL). Its
+whole sign-off run (route-6, commit c4115dd) passes 25 checks and leaves two
+open: hold at the lane inputs misses by 7.6 ps at SS and 7.1 ps at FF, and
+static drop reads 0.78% and 0.80% against the partition's 0.5% share. The
+top is not routed. Its global route now has the lane drivers and M7 over the
+partitions (route-6), and the state of its run is in
+[runs/route-6.rst](runs/route-6.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +33.2 ps with no swap (route-5, flow's own extraction); top not routed | route-4, route-5, 6622de6 |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-6 (c4115dd) |
 | Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow | route-4, 6622de6 |
-| Hold at FF, routed and extracted | met | arbiter +7.2 ps; quadrant +6.3 ps (route-5, flow's own extraction) | route-4, route-5 |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant -7.6 ps (SS) and -7.1 ps (FF) in sign-off, 61 lane inputs, open | route-4, route-6 (c4115dd) |
 | Detailed routing | no violation | arbiter 0 (route-4); quadrant 0 after eight passes (route-5, 6622de6) | route-4, route-5 |
 | Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps | route-4 (`make xbar_arbiter-timing`) |
 | Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-4 sign-off of the arbiter, and mutants-3 |
@@ -61,9 +57,9 @@ partitions.
 | Spares per level | at least 2%, every point within 20 um | quadrant 2.61%, arbiter 2.56% routed, top 12.8%; 17.3, 9.9, 16.5 um | route-4, trial-place-2 |
 | Scan chains | one domain, about 1,000 flops each | 927, 871 and 962 flops at most | route-4, trial-place-2 |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed arbiter | route-4 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter passes (DRC 0 beyond the stock blocks' 12,821 markers); quadrant and top not run | route-4 |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.33%, with ideal supplies on its M6 pins; quadrant and top not run | route-4 |
-| Slew at SS after routing | at most 320 ps | arbiter passes | route-4 |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-4, route-6 (c4115dd) |
+| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-4, route-6 (c4115dd) |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-4, route-6 (c4115dd) |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
