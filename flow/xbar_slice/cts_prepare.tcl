@@ -169,7 +169,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lappend clock_nets [[[$block findBTerm ring_clk] getNet] getName]
+
+# The ring clock's sinks stand in both strips and at every partition, so its
+# port feeds a west and an east branch in the south strip, and each sink
+# joins the branch on its own side, as the core clock's do.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend ring_sinks $iterm
+  }
+}
+set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }] $root_y $ring_net] \
+  [trunk_buffer clkring_east $east_x $root_y $ring_net]]
+foreach iterm $ring_sinks {
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [lindex $ring_branches [expr { $x < $column_middle ? 0 : 1 }]]
+}
+foreach branch $ring_branches {
+  lappend clock_nets [$branch getName]
+}
+puts "Clock tree: [llength $ring_sinks] ring clock sinks on a west and an east branch"
+
 # The tree builder splits the net list at spaces and looks each name up as
 # stored, so the names are joined without list quoting.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -obstruction_aware \

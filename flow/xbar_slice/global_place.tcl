@@ -1,4 +1,34 @@
 # Slice global placement
 
 source $::env(PROJECT_ROOT)/flow/xbar_slice/lane_drivers.tcl
+
+# The core reset register drives the reset pin of every partition, the
+# northmost some 700 um above the reset port, and global placement left it
+# beside the port, so that path missed setup by 164 ps after the clock tree.
+# The register moves to the west strip halfway between the port and the
+# northmost reset pin, which splits the distance between its two paths.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_register ""
+foreach inst [$block getInsts] {
+  if { [string match core_reset_pipe* [$inst getName]] } {
+    set reset_register $inst
+  }
+}
+if { $reset_register == "" } {
+  utl::error FLW 732 "No core reset register in the slice."
+}
+lassign [[$block findBTerm core_rst_n] getFirstPinLocation] found port_x port_y
+set pin_y $port_y
+set column_left [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lassign [[$inst findITerm core_rst_n] getAvgXY] found x y
+    set pin_y [expr { max($pin_y, $y) }]
+    set column_left [expr { min($column_left, [[$inst getBBox] xMin]) }]
+  }
+}
+$reset_register setLocation [expr { $column_left - round(8 * $dbu) }] [expr { ($port_y + $pin_y) / 2 }]
+puts "Reset: [$reset_register getName] at [expr { ($column_left / double($dbu)) - 8 }] [expr { ($port_y + $pin_y) / 2.0 / $dbu }] um"
+
 source $::env(PROJECT_ROOT)/flow/common/global_place.tcl

@@ -1,6 +1,7 @@
 # Slice routing resources
 
 source $::env(PROJECT_ROOT)/flow/common/global_route_prepare.tcl
+source $::env(PROJECT_ROOT)/flow/xbar_slice/crossings.tcl
 
 # The global router takes a layer that is blocked below by a partition and
 # lies at the top of the routing range as blocked above too, so it gave M7 no
