@@ -15,8 +15,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_repair.tcl
 
 # M7 over the partitions, as the routing step's own script explains. Detailed
-# routing is held to M7 by name, because the global router's range ends at
-# the supply layer above it.
+# routing gets the range back that ends at M7, because the global router's
+# range ends at the supply layer above it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/global_route_prepare.tcl
-export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1 \
-  -bottom_routing_layer $(MIN_ROUTING_LAYER) -top_routing_layer $(MAX_ROUTING_LAYER)
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/detail_route_prepare.tcl

@@ -171,8 +171,10 @@ foreach inst [$block getInsts] {
 }
 
 # The ring clock's sinks stand in both strips and at every partition, so its
-# port feeds a west and an east branch in the south strip, and each sink
-# joins the branch on its own side, as the core clock's do.
+# port feeds a west and an east branch, and each sink joins the branch on its
+# own side, as the core clock's do. The branches stand at the height of the
+# channel above the arbiter, because the south strip is full of the request
+# and grant port buffers.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
@@ -180,8 +182,9 @@ foreach iterm [$ring_net getITerms] {
     lappend ring_sinks $iterm
   }
 }
-set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }] $root_y $ring_net] \
-  [trunk_buffer clkring_east $east_x $root_y $ring_net]]
+set ring_y [lindex $nodes 1 3]
+set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }] $ring_y $ring_net] \
+  [trunk_buffer clkring_east $east_x $ring_y $ring_net]]
 foreach iterm $ring_sinks {
   lassign [$iterm getAvgXY] found x y
   $iterm connect [lindex $ring_branches [expr { $x < $column_middle ? 0 : 1 }]]

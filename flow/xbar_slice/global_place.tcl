@@ -28,7 +28,19 @@ foreach inst [$block getInsts] {
     set column_left [expr { min($column_left, [[$inst getBBox] xMin]) }]
   }
 }
-$reset_register setLocation [expr { $column_left - round(8 * $dbu) }] [expr { ($port_y + $pin_y) / 2 }]
-puts "Reset: [$reset_register getName] at [expr { ($column_left / double($dbu)) - 8 }] [expr { ($port_y + $pin_y) / 2.0 / $dbu }] um"
+set reset_x [expr { $column_left - round(8 * $dbu) }]
+set reset_y [expr { ($port_y + $pin_y) / 2 }]
+$reset_register setLocation $reset_x $reset_y
+
+# The register has only QN, so an inverter drives the reset net. It goes
+# along, or the net would still start beside the port.
+foreach iterm [[[$reset_register getFirstOutput] getNet] getITerms] {
+  set cell [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match INV* [[$cell getMaster] getName]] } {
+    $cell setLocation $reset_x $reset_y
+  }
+}
+puts [format "Reset: %s at %.2f %.2f um" [$reset_register getName] \
+  [expr { $reset_x / double($dbu) }] [expr { $reset_y / double($dbu) }]]
 
 source $::env(PROJECT_ROOT)/flow/common/global_place.tcl
