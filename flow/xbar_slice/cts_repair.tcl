@@ -155,20 +155,4 @@ for { set round 1 } { $round <= 2 } { incr round } {
   }
 }
 
-# Timing repair cloned a ring clock branch buffer, because the ring clock
-# reaches the partitions' outputs through their views, and placed the clone
-# over a partition, so that its net crossed the partition. Every cell that
-# drives a clock net is kept as built.
-set kept 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL"
-        && [[$iterm getNet] getSigType] == "CLOCK" } {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "Clock tree: $kept clock cells kept from timing repair"
-
 source $::env(PROJECT_ROOT)/flow/common/cts_repair.tcl
