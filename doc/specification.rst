@@ -770,9 +770,16 @@ The partition outlines are now fixed in the flow's configuration, at the
 values that the RTL of commit 80395bb gave in runs route-3 and route-4: a
 quadrant die of 119.34 x 179.01 um (45.94% starting utilization) and an
 arbiter die of 81.00 x 121.50 um (52.28%). A later RTL change keeps them, and
-the floorplan reports the utilization it reaches. The RTL itself is not yet
-frozen, because the top's first closing runs still call for changes (the core
-reset reaches the northmost quadrant 34 ps late in a trial).
+the floorplan reports the utilization it reaches.
+
+The RTL is frozen at commit 80395bb, with these outlines. Both partitions are
+routed from it and have had their whole sign-off runs, and the top's closing
+runs have called for no change to it. The core reset's path to the northmost
+quadrant, which missed setup by 164 ps with the reset register beside its
+port, has +156.6 ps after the clock tree with the register and its inverter
+placed halfway up the west strip (run route-6). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
 
 Partitions
 ----------

@@ -57,3 +57,7 @@ faulty quadrant with the new SLVT fault (32.5% of cells). ci-9, on commit
 ab574aa (the wider west strip and the regenerated bump sources), passed in
 19 min 1 s. ci-10, on commit 6d31dc2 (records and README only since ci-9),
 passed in 17 min 28 s.
+
+ci-11, on commit 8f29334 (the quadrant's sign-off records, the slice's lane
+drivers and its global route to M8), passed in 16 min 24 s on a clean clone
+with an empty HOME.
