@@ -174,7 +174,9 @@ foreach inst [$block getInsts] {
 # port feeds a west and an east branch, and each sink joins the branch on its
 # own side, as the core clock's do. The branches stand at the height of the
 # channel above the arbiter, because the south strip is full of the request
-# and grant port buffers.
+# and grant port buffers. Each branch drives its few sinks itself: given to
+# the tree builder, the west branch's buffer came back with three clones, one
+# of them in the middle of the column.
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
@@ -188,9 +190,6 @@ set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }
 foreach iterm $ring_sinks {
   lassign [$iterm getAvgXY] found x y
   $iterm connect [lindex $ring_branches [expr { $x < $column_middle ? 0 : 1 }]]
-}
-foreach branch $ring_branches {
-  lappend clock_nets [$branch getName]
 }
 puts "Clock tree: [llength $ring_sinks] ring clock sinks on a west and an east branch"
 
