@@ -44,7 +44,7 @@ common_cts = $(closing_common) flow/common/cts_prepare.tcl flow/common/cts_repai
 common_global_route = $(closing_common) flow/common/global_route_prepare.tcl flow/common/global_route.tcl
 common_detail_route = $(closing_common) flow/common/checks.tcl flow/common/detail_route.tcl
 common_final = $(closing_common) flow/common/final_report.tcl flow/common/vt_eco.tcl \
-  flow/common/vt_eco_apply.tcl flow/common/hold_eco.tcl flow/common/hold_eco_apply.tcl
+  flow/common/vt_eco_apply.tcl
 view_corners = slow typical fast
 corner_SLOW = SS
 corner_FAST = FF
@@ -189,19 +189,14 @@ $$($(1)_dir)/results/5_route.odb: $$($(1)_dir)/results/5_1_grt.odb $$($(1)_dir)/
 $(1)_corner_libs = $$(foreach corner,SLOW FAST TYPICAL,$$(corner)_LIB_FILES="$$$$($$($(1)_closing) -s \
   print-$$(corner)_LIB_FILES | sed 's/^[A-Z_]*: *//') $$(call slvt_libs,$$(corner_$$(corner)))")
 
-# Vt swap and hold repair on the routed database, then extraction and final
-# report
+# Vt swap on the extracted routed database, then extraction and final report
 $$($(1)_dir)/results/6_final.odb: $$($(1)_dir)/results/5_route.odb $$($(1)_dir)/stamps/final
-	@echo "== $(1): Vt swap, hold repair and final report"
-	rm -f $$($(1)_dir)/results/6_* $$($(1)_dir)/results/vt_eco.tsv $$($(1)_dir)/results/hold_eco.tsv
+	@echo "== $(1): Vt swap and final report"
+	rm -f $$($(1)_dir)/results/6_* $$($(1)_dir)/results/vt_eco.tsv
 	$$($(1)_closing) do-6_1_fill do-6_1_fill.sdc
 	$$($(1)_closing) $$($(1)_corner_libs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_vt_eco run
 	$$($(1)_closing) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_apply run
-	$$($(1)_closing) $$($(1)_corner_libs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/hold_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_hold_eco run
-	$$($(1)_closing) $$($(1)_corner_libs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/hold_eco_apply.tcl \
-	  RUN_LOG_NAME_STEM=6_0_hold_eco_apply run
 	$$($(1)_closing) $$($(1)_corner_libs) do-6_final.sdc do-6_report
 
 # The stream takes the SLVT cells' abstracts and layouts too, which the swap

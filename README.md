@@ -82,10 +82,9 @@ Targets per level are `LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-global_place`,
 Liberty for each corner from its routed database, in `build/LEVEL/views/`)
 and `LEVEL-check`. The final stage swaps the cells of paths under the setup
 margin for their SLVT twins on the routed database and records the swaps in
-`vt_eco.tsv`. It then reads the constraints again, so that the port budgets
-count from the mean clock arrival of the routed tree as in sign-off, puts a
-delay cell in front of every data pin under the hold margin, routes those
-nets again and records the cells in `hold_eco.tsv`. The top is synthesized against the placed partitions' views and
+`vt_eco.tsv`. Its final report reads the constraints again, so that the
+port budgets count from the mean clock arrival of the routed tree, as in
+sign-off. The top is synthesized against the placed partitions' views and
 placed and routed against their routed views, with its own clock trunk. A stage reruns when the content of its inputs
 changes. `NUM_CORES` sets the threads of each run (4 by default).
 
