@@ -57,6 +57,41 @@ The run was stopped in its hold repair, the grid change reverted, and route-5
 stands. The drop stays open until a grid change is found that leaves the
 clock tree as it is, or the tree itself is made robust to such changes.
 
+Hold repair trial
+=================
+
+Reading the constraints again after extraction, in a session of the final
+stage, gave the flow sign-off's figures on the quadrant (setup +47.5 ps, hold
+-7.2 ps at SS and -7.0 ps at FF, against sign-off's +47.2, -7.6 and -7.1),
+because the port reference is then chosen on the routed tree. A repair step
+on that basis chose a delay cell for every data pin under the 10 ps hold
+margin while keeping twice the setup margin: 196 cells in the quadrant (121
+HB1, 67 HB2, 8 HB3), which timed +10.5 ps at SS and +10.0 ps at FF with setup
+unchanged, and 26 in the arbiter. A second session placed them and routed
+their nets again on the routed database. That did not hold up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Result
+   * - quadrant, routed cells free to move
+     - 2,275 violations after the router's first pass, most of them spacing
+       and shorts on M1 and M2 around cells that legalization had moved
+   * - quadrant, routed cells locked
+     - 1,508 after the first pass (23 minutes at 6 threads), 1,338 at 40% of
+       the second, stopped
+   * - arbiter, routed cells locked
+     - stopped by DRT-1231 (``u_request_matrix.matrix[730]$_SDFFE_PN0P_/SI``
+       has no access point), a pin the repair did not touch
+
+The repair steps were taken out of the final stage again (commit d523932),
+and the quadrant's hold stays open. The final report keeps reading the
+constraints again, so that its hold figures are sign-off's. The next try
+is to read the constraints again before the hold repair at global route, so
+that the repair works against the built tree's own reference before the
+detailed route, where a delay cell costs nothing to place.
+
 Top global routing
 ==================
 
@@ -145,13 +180,37 @@ each run from the stage it touches:
        above the arbiter
      - 166 (145 on the ring clock net)
 
-The ring clock still crosses: the tree builder split its east branch into a
+The ring clock still crossed: the tree builder split its east branch into a
 macro and a register net and cloned the west branch buffer three times, and
-one clone stands at the middle of the column, so the port's net runs across
+one clone stood at the middle of the column, so the port's net ran across
 row 3 at y = 436 um. Marking the clock cells do-not-touch did not stop it,
 because the clones are made while the tree is built, and it made global
 connection skip their supply pins (ODB-0383), so that change was reverted.
-The runs were stopped in global routing; the top has no routed database yet.
+With each ring branch driving its seven sinks itself (commit 5fcb0af), the
+global route converged, with 72, 77 and 1 overflowing cells after 5, 10 and
+15 passes and none after 17:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M3     2877987   1198632   41.65%   0 / 0 / 0
+   M5     2798315   1151573   41.15%   0 / 0 / 0
+   M7     2741429    562662   20.52%   0 / 0 / 0
+   M8           0         0    0.00%   0 / 0 / 0
+   Total 15273696   4155213   27.21%   0 / 0 / 0
+
+This last run was made in a folder of its own from the flow of commit
+5fcb0af, with the placement of commit 5790a55 and copies of the partitions'
+routed views (the quadrant's of route-5, the arbiter's of route-4), because
+the partitions' final stages were being rebuilt at the time.
+
+Timed on the global routes, setup at SS missed by 194.1 ps at 408
+endpoints before repair, nearly all at the quadrants' schedule inputs: with
+placement driven by wire length alone, the schedule pipeline's registers no
+longer sit in the channels beside the quadrants they feed, and those inputs
+have 300 ps of budget. Repair had brought it to -129.0 ps when the run was
+stopped. The schedule stages need places of their own in the channels, as
+the lane drivers have in the strips.
 
 After the tree (commit 5790a55, placement parasitics) the core reset's paths
 have +156.6 ps to the northmost quadrant, +174.3 ps to the southmost and
@@ -161,5 +220,6 @@ setup paths are now the core scan outputs in func mode (-152.8 ps at
 ``scan_out[0]``): their port buffers stand far from the south pins and drive
 up to 700 um of wire.
 
-Not done in this run: detailed routing, the stream and the sign-off of the
-top, the flat timing of the slice and the split of the static drop.
+Not done in this run: the top's timing closure at global route, its
+detailed routing, stream and sign-off, the flat timing of the slice and the
+split of the static drop.

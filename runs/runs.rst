@@ -171,4 +171,34 @@ mutant trials.
      - 0
      - not run
      - not read
+   * - route-6 hold repair trial
+     - b4b0af2 and af46e29, taken out in d523932
+     - xbar_quadrant, xbar_arbiter
+     - final stage, stopped in the repair's detailed route
+     - +47.5 (quadrant, unchanged by the repair)
+     - 0
+     - +10.0 (FF) chosen, not routed
+     - not read
+     - quadrant 1,508 after the first pass; arbiter stopped by DRT-1231
+     - not read
+   * - route-6 top
+     - 5790a55
+     - xbar_slice
+     - global route, stopped with 166 overflowing cells after five passes
+     - -138.8 after the tree
+     - -685.7 after the tree
+     - not read
+     - 166 cells
+     - not run
+     - not read
+   * - route-6 top
+     - 5fcb0af
+     - xbar_slice
+     - global route converged, stopped in its timing repair
+     - -194.1 before repair, -129.0 when stopped
+     - -16,296 before repair
+     - not read
+     - 0
+     - not run
+     - not read
 

@@ -34,11 +34,14 @@ streamed, with its views for each corner (route-5, same flow and RTL). Its
 whole sign-off run (route-6, commit c4115dd) passes 25 checks and leaves two
 open: hold at the lane inputs misses by 7.6 ps at SS and 7.1 ps at FF, and
 static drop reads 0.78% and 0.80% against the partition's 0.5% share. The
-top is not routed. Its global route came down from 11,727 overflowing cells
-after five passes to 166, with lane drivers at every quadrant lane pin, M7
-open over the partitions, clock branches on both sides of the column and
-channel buffers for nets between the strips. Most of the rest is on the ring
-clock net (route-6, [runs/route-6.rst](runs/route-6.rst)).
+top is not routed in detail. Its global route now converges with no
+overflow, against 11,727 overflowing cells after five passes in the first
+trial, with lane drivers at every quadrant lane pin, M7 open over the
+partitions, clock branches on both sides of the column and channel buffers
+for nets between the strips (route-6, commit 5fcb0af,
+[runs/route-6.rst](runs/route-6.rst)). Timed on those routes, setup misses by
+194 ps before repair at the quadrants' schedule inputs, whose pipeline
+registers now need places of their own in the channels.
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
