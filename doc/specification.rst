@@ -833,7 +833,10 @@ second fault is the global router's own: it takes M7, the top of its range
 and blocked below by a partition, as blocked above too, and gave it no
 capacity over the partitions. The slice's global route therefore runs to M8
 with M8 at no capacity, so that M7 over the partitions is open and M8 still
-carries no signal, and detailed routing is held to M7.
+carries no signal, and detailed routing is held to M7. For the same reason
+as the clock branches, a load in the other strip from its driver, with no
+channel between their heights, gets a buffer in the nearest channel before
+global routing.
 
 .. list-table::
    :header-rows: 1
@@ -1044,8 +1047,11 @@ Both clocks enter at the south edge. The top builds a trunk up the column with
 a tap in each channel to each partition's clock pin, which sits at the middle of
 the partition's south edge. The arbiter's tap sits in the 10 um strip below it.
 The taps are balanced to the insertion delay that each partition's timing view
-gives. The top's registers hang on branches in the strips, and the SRAM
-clock pins join the register tree of their partition.
+gives. The top's registers hang on branches in the strips, one in each strip
+at every trunk node, because a partition leaves no horizontal layer for a
+clock net to cross it. The ring clock likewise feeds a branch in each strip,
+at the height of the channel above the arbiter. The SRAM clock pins join the
+register tree of their partition.
 
 The tree of ``core_clk`` must reach every register of a level within 80 ps
 of skew at SS, and every register of the slice, read flat, within 100 ps, with

@@ -50,7 +50,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-6 (c4115dd) |
-| Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow | route-4, 6622de6 |
+| Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow, -194.1 ps before repair | route-4 (6622de6), route-6 (5fcb0af) |
 | Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant -7.6 ps (SS) and -7.1 ps (FF) in sign-off, 61 lane inputs, open | route-4, route-6 (c4115dd) |
 | Detailed routing | no violation | arbiter 0 (route-4); quadrant 0 after eight passes (route-5, 6622de6) | route-4, route-5 |
 | Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps | route-4 (`make xbar_arbiter-timing`) |
