@@ -44,6 +44,13 @@ and third SRAM columns has no M5 strap at all:
      ... 49.572 50.652 (over the SRAM, no rail vias) 55.512 60.912 ...
    clkbuf_sram_9 BUFx12_ASAP7_75t_L at x = 51.68 um
 
+The hold repair trial below rebuilt both partitions' final stages, so after
+it was taken out both were rebuilt from their routed databases with commit
+d523932 and signed off again: the arbiter gives SIGNOFF PASS (26 checks) and
+the quadrant SIGNOFF OPEN with the same two items, each with the same
+figures in runs/signoff.csv as before. The final report of the flow now
+reads the quadrant's hold as sign-off does (-7.2 ps at SS, -7.0 ps at FF).
+
 Grid trial
 ==========
 
