@@ -61,3 +61,9 @@ passed in 17 min 28 s.
 ci-11, on commit 8f29334 (the quadrant's sign-off records, the slice's lane
 drivers and its global route to M8), passed in 16 min 24 s on a clean clone
 with an empty HOME.
+
+ci-12, on commit 5fcb0af (the slice's clock branches, channel buffers and
+ring clock, and the hold repair since taken out), passed in 19 min 0 s.
+ci-13, on commit 0d8ab9f (the final stage as before the hold repair, the
+records of route-6), passed in 20 min 21 s, on a machine that was running
+two sign-off runs at the same time.
