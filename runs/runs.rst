@@ -182,6 +182,46 @@ mutant trials.
      - quadrant 1,508 after the first pass; arbiter stopped by DRT-1231
      - not read
    * - route-6 top
+     - d339785
+     - xbar_slice
+     - global route without lane drivers, stopped in its passes
+     - -14.3 after the tree
+     - -105.3 after the tree
+     - not read
+     - 1,070,136 before passes
+     - not run
+     - not read
+   * - route-6 top
+     - d224d90
+     - xbar_slice
+     - global route with lane drivers and M8 in range, stopped in its passes
+     - -160.7 after the tree
+     - -951.0 after the tree
+     - not read
+     - 422 cells after 15 passes
+     - not run
+     - not read
+   * - route-6 top
+     - 3dd0e9a
+     - xbar_slice
+     - global route with branches on both sides, stopped in its passes
+     - -164.2 after the tree
+     - -877.6 after the tree
+     - not read
+     - 496 cells after 5 passes
+     - not run
+     - not read
+   * - route-6 top
+     - 9ac26f5
+     - xbar_slice
+     - global route with channel buffers and the reset register moved, stopped
+     - -400.8 after the tree
+     - -1,503.7 after the tree
+     - not read
+     - 168 cells after 5 passes
+     - not run
+     - not read
+   * - route-6 top
      - 5790a55
      - xbar_slice
      - global route, stopped with 166 overflowing cells after five passes
