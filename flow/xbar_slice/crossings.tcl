@@ -9,18 +9,15 @@
 # This runs on the legal placement before global routing, because the repair
 # steps before it place their buffers over the partitions and legalization
 # then pushes them into either strip.
+source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set column_left [$core xMax]
-set column_right [$core xMin]
+lassign [slice_column_edges $block] column_left column_right
 set blocks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    set column_left [expr { min($column_left, [$box xMin]) }]
-    set column_right [expr { max($column_right, [$box xMax]) }]
-    lappend blocks [list [$box yMin] [$box yMax]]
+    lappend blocks [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   }
 }
 set column_middle [expr { ($column_left + $column_right) / 2 }]

@@ -49,12 +49,8 @@ lassign [box_center [$clock_port getBBox]] port_x port_y
 set root_y [expr { [$core yMin] + 2 * $dbu }]
 
 # The east branches start in the middle of the east strip.
-set column_right [$core xMin]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set column_right [expr { max($column_right, [[$inst getBBox] xMax]) }]
-  }
-}
+source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
+lassign [slice_column_edges $block] column_left column_right
 set column_middle [expr { ($trunk_x + $column_right) / 2 }]
 set east_x [expr { ($column_right + [$core xMax]) / 2 }]
 

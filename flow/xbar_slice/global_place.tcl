@@ -20,14 +20,13 @@ if { $reset_register == "" } {
 }
 lassign [[$block findBTerm core_rst_n] getFirstPinLocation] found port_x port_y
 set pin_y $port_y
-set column_left [[$block getCoreArea] xMax]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lassign [[$inst findITerm core_rst_n] getAvgXY] found x y
     set pin_y [expr { max($pin_y, $y) }]
-    set column_left [expr { min($column_left, [[$inst getBBox] xMin]) }]
   }
 }
+lassign [slice_column_edges $block] column_left column_right
 set reset_x [expr { $column_left - round(8 * $dbu) }]
 set reset_y [expr { ($port_y + $pin_y) / 2 }]
 $reset_register setLocation $reset_x $reset_y

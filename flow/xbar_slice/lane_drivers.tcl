@@ -20,16 +20,11 @@ set ::lanes 16
 set driver_cell BUFx2_ASAP7_75t_L
 set edge_clearance 1.5
 
-# column edges
-set column_left $core_right
-set column_right $core_left
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "xbar_quadrant" } {
-    set box [$inst getBBox]
-    set column_left [expr { min($column_left, [$box xMin] / double($dbu)) }]
-    set column_right [expr { max($column_right, [$box xMax] / double($dbu)) }]
-  }
-}
+# column edges in um
+source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
+lassign [slice_column_edges $block] column_left column_right
+set column_left [expr { $column_left / double($dbu) }]
+set column_right [expr { $column_right / double($dbu) }]
 set west_middle [expr { ($core_left + $column_left) / 2 }]
 set ::lane_driver_spans [dict create \
   west0 [list [expr { $core_left + 1.0 }] $west_middle] \
