@@ -67,3 +67,5 @@ ring clock, and the hold repair since taken out), passed in 19 min 0 s.
 ci-13, on commit 0d8ab9f (the final stage as before the hold repair, the
 records of route-6), passed in 20 min 21 s, on a machine that was running
 two sign-off runs at the same time.
+ci-14, on commit be466ce (the slice's column edges found in one place), passed
+in 18 min 43 s.
