@@ -61,9 +61,9 @@ xbar_slice_routed_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(le
 xbar_slice_synth_args = XBAR_PARTITION_VIEWS=placed
 xbar_slice_floorplan_steps = do-1_synth
 xbar_slice_gds = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/6_final.gds)
-slvt_gds = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
-slvt_lef = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-slvt_libs = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_*))
+twin_gds = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+twin_lef = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+twin_libs = $(filter-out %FAKE.lib,$(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_,SLVT_$(1)_nldm_* RVT_$(1)_nldm_*)))
 xbar_slice_rtl = $(filter-out $(addprefix rtl/,$(addsuffix .sv,$(PARTITIONS))),$(RTL_FILES))
 
 # $(1) level, $(2) its configuration file. ORFS runs the steps of one call in
@@ -184,10 +184,10 @@ $$($(1)_dir)/results/5_route.odb: $$($(1)_dir)/results/5_1_grt.odb $$($(1)_dir)/
 	  $$($(1)_dir)/results/6_*
 	$$($(1)_closing) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The stages from the Vt swap on time the SLVT twins too, besides the level's
-# own corner libraries.
+# The stages from the Vt swap on time the SLVT and RVT twins too, besides the
+# level's own corner libraries.
 $(1)_corner_libs = $$(foreach corner,SLOW FAST TYPICAL,$$(corner)_LIB_FILES="$$$$($$($(1)_closing) -s \
-  print-$$(corner)_LIB_FILES | sed 's/^[A-Z_]*: *//') $$(call slvt_libs,$$(corner_$$(corner)))")
+  print-$$(corner)_LIB_FILES | sed 's/^[A-Z_]*: *//') $$(call twin_libs,$$(corner_$$(corner)))")
 
 # Vt swap on the extracted routed database, then extraction and final report
 $$($(1)_dir)/results/6_final.odb: $$($(1)_dir)/results/5_route.odb $$($(1)_dir)/stamps/final
@@ -199,12 +199,12 @@ $$($(1)_dir)/results/6_final.odb: $$($(1)_dir)/results/5_route.odb $$($(1)_dir)/
 	$$($(1)_closing) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_apply run
 	$$($(1)_closing) $$($(1)_corner_libs) do-6_final.sdc do-6_report
 
-# The stream takes the SLVT cells' abstracts and layouts too, which the swap
-# may use, besides the level's own.
+# The stream takes the SLVT and RVT cells' abstracts and layouts too, which
+# the swap may use, besides the level's own.
 $$($(1)_dir)/results/6_final.gds: $$($(1)_dir)/results/6_final.odb $$($(1)_gds)
 	@echo "== $(1): layout stream"
 	lefs=$$$$($$($(1)_closing) -s print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS: *//') \
-	  && $$($(1)_closing) ADDITIONAL_LEFS="$$$$lefs $(slvt_lef)" ADDITIONAL_GDS='$(slvt_gds) $$($(1)_gds)' do-gds
+	  && $$($(1)_closing) ADDITIONAL_LEFS="$$$$lefs $(twin_lef)" ADDITIONAL_GDS='$(twin_gds) $$($(1)_gds)' do-gds
 
 # Views from the routed database for each corner, each in a session of its
 # own. With several corners loaded, every view gets the slow corner's clock

@@ -20,8 +20,8 @@ scan-shift-bad: $(BUILD)/xbar_quadrant/results/3_place.odb
 # parasitics: one level alone, or the slice with every partition instance.
 kit_libs = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/xbar_arbiter/closing.mk print-$(1) | sed 's/^$(1): *//')
-timing_env = WC_NLDM_LIB_FILES='$(call kit_libs,WC_NLDM_LIB_FILES) $(call slvt_libs,SS)' \
-  BC_NLDM_LIB_FILES='$(call kit_libs,BC_NLDM_LIB_FILES) $(call slvt_libs,FF)' \
+timing_env = WC_NLDM_LIB_FILES='$(call kit_libs,WC_NLDM_LIB_FILES) $(call twin_libs,SS)' \
+  BC_NLDM_LIB_FILES='$(call kit_libs,BC_NLDM_LIB_FILES) $(call twin_libs,FF)' \
   XBAR_FLAT_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
   XBAR_BUILD=$(abspath $(BUILD))
 

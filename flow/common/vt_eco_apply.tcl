@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set block [ord::get_db_block]
 
 # apply each recorded swap, checking that the cell is still the one replaced
