@@ -17,6 +17,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' timing views give their pins no slew limit, so the library's
+# 320 ps is set on the whole design, and repair holds the nets into the
+# partitions to it too.
+set_max_transition 320 [current_design]
+
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 

@@ -850,7 +850,7 @@ budgets).
      - in
      - 32, 32, 160
      - south
-     - as at the top, through the top's port buffers
+     - as at the top, wired straight from the top's pins
    * - ``grant_valid``, ``grant_output``
      - out
      - 32, 160

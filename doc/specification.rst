@@ -465,8 +465,10 @@ to every quadrant.
 
 The arbiter launches each schedule 4 cycles early, and the top adds three
 registers on the way to each quadrant, so that the quadrant's select registers
-load at S. The registers are no more than about 180 um apart. Each copy
+load at S. The registers are no more than about 190 um apart. Each copy
 is a separate register at its place, and synthesis must not merge copies.
+Each register stands in its channel below the quadrant pin that its bit
+reaches, and global placement places the rest of the top around them.
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +487,12 @@ is a separate register at its place, and synthesis must not merge copies.
      - channel 2/3
      - channel 2/3
    * - row 3, ``u_quadrant_in1_out1``
-     - channel 3/4
-     - channel 3/4
+     - channel 4/arbiter
+     - channel 4/arbiter
      - channel 3/4
    * - row 4, ``u_quadrant_in0_out1``
-     - channel 3/4
-     - channel 3/4
+     - channel 4/arbiter
+     - channel 4/arbiter
      - channel 4/arbiter
 
 In this table T0 is the phase-0 edge of the slot in which the arbiter loads
@@ -791,8 +793,11 @@ buffers (the SRAM needs 50 ps of hold at all corners). The mux field lies east
 of them, with the output registers by the east pins. M5 and M6 run over the
 SRAMs.
 
-The arbiter sits 10 um above the south die edge. That strip holds the top's
-port buffers for the 416 request and grant ports and the arbiter's clock tap.
+The arbiter sits 10 um above the south die edge. That strip holds the wires
+of the 416 request and grant ports and the arbiter's clock tap. These ports
+have no buffer of their own. With one, the request inputs missed setup by up
+to 10 ps after the clock tree (run route-7), and without it they miss hold by
+up to 8 ps, which hold repair at global routing takes up.
 The request and grant registers lie along the arbiter's south pins, and the
 schedule output registers lie on its north side. The ring pins are on the
 south edge with the clocks and resets, since the ring runs at 100 MHz and its
@@ -984,8 +989,8 @@ a load of 5 fF.
      - ``request_*`` (input)
      - 680
      - 290
-     - the top's 650 ps plus about 30 ps for the top's port buffer and the
-       wire across the 10 um strip, with the request register at the pin
+     - the top's 650 ps plus about 30 ps for the wire across the 10 um
+       strip, with the request register at the pin
    * - arbiter
      - ``grant_*`` (output)
      - 680
@@ -995,7 +1000,7 @@ a load of 5 fF.
      - ``schedule_*`` (output)
      - 600
      - 370
-     - the top's wire of about 180 um over row 4 to T1, while the arbiter
+     - the top's wire of about 190 um over row 4 to T1, while the arbiter
        keeps only clock to output of its north registers
    * - quadrant
      - ``lane_in_*`` (input)

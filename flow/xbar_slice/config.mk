@@ -55,4 +55,5 @@ export PLACE_DENSITY = 0.55
 # buffers the nets once the drivers stand.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/schedule_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/global_place.tcl
