@@ -841,7 +841,13 @@ with M8 at no capacity, so that M7 over the partitions is open and M8 still
 carries no signal, and detailed routing is held to M7. For the same reason
 as the clock branches, a load in the other strip from its driver, with no
 channel between their heights, gets a buffer in the nearest channel before
-global routing.
+global routing. A net that stays inside the column, between two channels or between a
+channel and a partition pin at another height, runs on M7 over a partition.
+Placement repair prices such a net at the mean layer's resistance, 2.6
+times M7's, and put its buffers in the strips beside the column, from which
+their wires ran back across the partition on layers that it blocks. These
+nets are therefore held from buffering until global routing, whose
+parasitics know the layer (run route-7).
 
 .. list-table::
    :header-rows: 1

@@ -14,3 +14,36 @@ proc slice_column_edges { block } {
   }
   return [list $left $right]
 }
+
+# Return the nets that cross a partition inside the column: every pin lies
+# between the column's edges, and the pins span more than one channel.
+proc slice_crossing_nets { block } {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [slice_column_edges $block] left right
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2 } {
+      continue
+    }
+    set low ""
+    set high ""
+    set inside 1
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found || $x < $left || $x > $right } {
+        set inside 0
+        break
+      }
+      if { $low == "" || $y < $low } {
+        set low $y
+      }
+      if { $high == "" || $y > $high } {
+        set high $y
+      }
+    }
+    if { $inside && $high - $low > 30 * $dbu } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

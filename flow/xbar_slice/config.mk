@@ -57,3 +57,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/schedule_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/resize_prepare.tcl
