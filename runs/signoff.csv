@@ -29,10 +29,10 @@ xbar_quadrant,core_area_um2,20723.3
 xbar_quadrant,die_area_um2,21363.1
 xbar_quadrant,excepted_endpoints,144
 xbar_quadrant,exceptions,10
-xbar_quadrant,hold_slack_ns,-0.007573
+xbar_quadrant,hold_slack_ns,0.000514
 xbar_quadrant,max_delays_ns,1
 xbar_quadrant,period_ns,1
-xbar_quadrant,power_mw,129.751
+xbar_quadrant,power_mw,129.734
 xbar_quadrant,setup_slack_ns,0.047234
 xbar_quadrant,synth_cells,33929
 xbar_quadrant,timed_endpoints,38524
