@@ -846,8 +846,9 @@ channel and a partition pin at another height, runs on M7 over a partition.
 Placement repair prices such a net at the mean layer's resistance, 2.6
 times M7's, and put its buffers in the strips beside the column, from which
 their wires ran back across the partition on layers that it blocks. These
-nets are therefore held from buffering until global routing, whose
-parasitics know the layer (run route-7).
+nets are therefore held from buffering until the clock tree, and the top's
+setup repair waits for global routing, whose parasitics know the layer (run
+route-7).
 
 .. list-table::
    :header-rows: 1

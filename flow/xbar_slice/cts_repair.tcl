@@ -155,4 +155,23 @@ for { set round 1 } { $round <= 2 } { incr round } {
   }
 }
 
+# The nets across the partitions, held since placement, are released for
+# hold repair, which buffers at the load in its channel. Setup waits for
+# global routing, because the placement estimate prices these nets at the
+# mean layer, and setup repair on them stopped with ODB-0372 while they were
+# held and put their buffers in the strips once they were not.
+source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
+set released 0
+foreach net [slice_crossing_nets $block] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "Crossing nets: $released released for hold repair"
+rename repair_timing_helper repair_timing_both
+proc repair_timing_helper { args } {
+  repair_timing_both -hold {*}$args
+}
+
 source $::env(PROJECT_ROOT)/flow/common/cts_repair.tcl

@@ -3,16 +3,6 @@
 source $::env(PROJECT_ROOT)/flow/common/global_route_prepare.tcl
 source $::env(PROJECT_ROOT)/flow/xbar_slice/crossings.tcl
 
-# release the nets across the partitions that resize_prepare.tcl held
-set released 0
-foreach net [slice_crossing_nets [ord::get_db_block]] {
-  if { [$net isDoNotTouch] } {
-    $net setDoNotTouch 0
-    incr released
-  }
-}
-puts "Crossing nets: $released released for repair"
-
 # The global router takes a layer that is blocked below by a partition and
 # lies at the top of the routing range as blocked above too, so it gave M7 no
 # capacity over the partitions and ran every row-crossing net through the

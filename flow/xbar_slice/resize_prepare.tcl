@@ -6,11 +6,12 @@
 # repair buffered such nets in the strips beside the column, the nearest
 # legal place, so that 2,400 global-routing cells over the partitions
 # overflowed with horizontal runs out to those buffers. These nets are held
-# from buffering until global routing, whose parasitics know the layer.
+# from buffering until the clock tree (cts_repair.tcl), and their setup is
+# repaired at global routing, whose parasitics know the layer.
 source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
 set held 0
 foreach net [slice_crossing_nets [ord::get_db_block]] {
   $net setDoNotTouch 1
   incr held
 }
-puts "Crossing nets: $held held from buffering until global routing"
+puts "Crossing nets: $held held from buffering until the clock tree"
