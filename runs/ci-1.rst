@@ -69,3 +69,8 @@ records of route-6), passed in 20 min 21 s, on a machine that was running
 two sign-off runs at the same time.
 ci-14, on commit be466ce (the slice's column edges found in one place), passed
 in 18 min 43 s.
+
+ci-15, on commit 2c58cd0 (the routed hold swaps with their RVT twins, the
+slice's schedule stages held in the channels, its slew limit, port buffers
+and nets across the partitions), passed in 15 min 25 s on a clean clone with
+an empty HOME, while the top was being placed.

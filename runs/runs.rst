@@ -242,3 +242,33 @@ mutant trials.
      - not run
      - not read
 
+   * - route-7 hold swaps, first
+     - ea162c1 before its 12 ps target (working tree)
+     - xbar_quadrant
+     - final stage (route-5 database)
+     - +47.5 (final report)
+     - 0
+     - -6.8 (final report)
+     - 0
+     - 0
+     - not read
+   * - route-7
+     - ea162c1
+     - xbar_quadrant
+     - final stage with hold swaps, GDS, views, whole sign-off run
+     - +47.2 in sign-off
+     - 0
+     - +1.0 (FF), +0.5 (TT) in sign-off
+     - 0
+     - 0
+     - 7,108 (sign-off)
+   * - route-7
+     - ea162c1
+     - xbar_arbiter
+     - final stage with hold swaps, GDS, views, whole sign-off run, PASS
+     - +30.7 in sign-off
+     - 0
+     - +7.2 (FF) in sign-off
+     - 0
+     - 0
+     - 5,446 (sign-off)

@@ -28,20 +28,21 @@ the egress strip to the east.
 The design is not signed off. Every level is synthesized and placed at full
 size, and the bench passes on the RTL. The arbiter is signed off: routed
 clean, with its GDS and views, its whole sign-off run gives SIGNOFF PASS
-(run route-4, flow of commit 6622de6, RTL of 80395bb, figures in
+(route-4 database, final stage rebuilt at commit ea162c1 with the routed
+hold swaps, which changed two of its cells; run route-7, figures in
 [runs/signoff.csv](runs/signoff.csv)). The quadrant is routed clean and
-streamed, with its views for each corner (route-5, same flow and RTL). Its
-whole sign-off run (route-6, commit c4115dd) passes 25 checks and leaves two
-open: hold at the lane inputs misses by 7.6 ps at SS and 7.1 ps at FF, and
-static drop reads 0.78% and 0.80% against the partition's 0.5% share. The
-top is not routed in detail. Its global route now converges with no
-overflow, against 11,727 overflowing cells after five passes in the first
-trial, with lane drivers at every quadrant lane pin, M7 open over the
-partitions, clock branches on both sides of the column and channel buffers
-for nets between the strips (route-6, commit 5fcb0af,
-[runs/route-6.rst](runs/route-6.rst)). Timed on those routes, setup misses by
-194 ps before repair at the quadrants' schedule inputs, whose pipeline
-registers now need places of their own in the channels.
+streamed, with its views for each corner. Its whole sign-off run (route-7,
+commit ea162c1) passes 26 checks and leaves one open: static drop reads
+0.78% and 0.80% against the partition's 0.5% share. Its hold at the lane
+inputs, which missed by 7.6 ps, now passes by 0.5 ps at TT after a repair on
+the routed database that swaps buffers for hold buffers of the same size and
+pins, or for RVT twins, without touching a wire
+([runs/route-7.rst](runs/route-7.rst)). The top is not routed in detail. Its
+global route converged with no overflow in route-6 (commit 5fcb0af), where
+setup missed by 194 ps before repair at the quadrants' schedule inputs.
+Route-7 holds the schedule registers in the channels, fixes the slew of the
+nets into the partitions and the port buffers, and holds the nets across the
+partitions from buffering in the strips.
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
@@ -49,9 +50,9 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-6 (c4115dd) |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-7 (ea162c1) |
 | Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow, -194.1 ps before repair | route-4 (6622de6), route-6 (5fcb0af) |
-| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant -7.6 ps (SS) and -7.1 ps (FF) in sign-off, 61 lane inputs, open | route-4, route-6 (c4115dd) |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +3.6 ps (SS), +0.5 ps (TT), +1.0 ps (FF) in sign-off, after the routed hold swaps | route-7 (ea162c1) |
 | Detailed routing | no violation | arbiter 0 (route-4); quadrant 0 after eight passes (route-5, 6622de6) | route-4, route-5 |
 | Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps | route-4 (`make xbar_arbiter-timing`) |
 | Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-4 sign-off of the arbiter, and mutants-3 |
@@ -62,13 +63,13 @@ RTL change needs a reason from a report, a review or a failing test.
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.94% / 52.28%, outlines fixed in the configuration | route-4 |
 | Partition outline | 2:3, west and east long | 119.34 x 179.01 um, 81.00 x 121.50 um | route-4 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2, 68fe8cd |
-| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% at placement | route-4 (`make LEVEL-final-check`) |
+| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-4 (`make LEVEL-final-check`), route-7 |
 | Spares per level | at least 2%, every point within 20 um | quadrant 2.61%, arbiter 2.56% routed, top 12.8%; 17.3, 9.9, 16.5 um | route-4, trial-place-2 |
 | Scan chains | one domain, about 1,000 flops each | 927, 871 and 962 flops at most | route-4, trial-place-2 |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed arbiter | route-4 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-4, route-6 (c4115dd) |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-4, route-6 (c4115dd) |
-| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-4, route-6 (c4115dd) |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-7 (ea162c1) |
+| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-4, route-7 (ea162c1) |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-7 (ea162c1) |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
