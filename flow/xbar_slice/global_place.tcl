@@ -133,4 +133,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers: $moved moved to their ports"
 
+source $::env(PROJECT_ROOT)/flow/xbar_slice/channel_repeaters.tcl
+
 source $::env(PROJECT_ROOT)/flow/common/global_place.tcl
