@@ -467,8 +467,9 @@ The arbiter launches each schedule 4 cycles early, and the top adds three
 registers on the way to each quadrant, so that the quadrant's select registers
 load at S. The registers are no more than about 190 um apart. Each copy
 is a separate register at its place, and synthesis must not merge copies.
-Each register stands in its channel below the quadrant pin that its bit
-reaches, and global placement places the rest of the top around them.
+Each register stands in the channel of its stage, spread over the column's
+width in the order of the quadrant pins that its bit reaches, and global
+placement places the rest of the top around them.
 
 .. list-table::
    :header-rows: 1
@@ -842,11 +843,12 @@ carries no signal, and detailed routing is held to M7. For the same reason
 as the clock branches, a load in the other strip from its driver, with no
 channel between their heights, gets a buffer in the nearest channel before
 global routing. A net that stays inside the column, between two channels or between a
-channel and a partition pin at another height, runs on M7 over a partition.
-Placement repair prices such a net at the mean layer's resistance, 2.6
-times M7's, and put its buffers in the strips beside the column, from which
-their wires ran back across the partition on layers that it blocks. These
-nets are therefore held from buffering until the clock tree, and the top's
+channel and a partition pin at another height, runs on M7 over a partition,
+and its only legal places for buffers are the channels. Placement repair put
+them in the strips beside the column, from which their wires ran back across
+the partition on layers that it blocks. Each such net therefore gets one
+repeater in every channel from its driver's to the last before its farthest
+load, and is held from further buffering until the clock tree. The top's
 setup repair waits for global routing, whose parasitics know the layer (run
 route-7).
 

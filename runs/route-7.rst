@@ -63,3 +63,126 @@ hold buffers would give them about 13 ps more and was not run.
 
 The arbiter's final stage was rebuilt with the same script. It swapped two
 cells (one buffer and one register to RVT) and kept its figures.
+
+Top placement and global route
+==============================
+
+Route-6 left the top's setup at global route 194 ps short at the quadrants'
+schedule inputs, because placement by wire length alone had put the
+schedule registers anywhere between the arbiter and the rows. Each of the
+720 registers of the two schedule pipelines is now held, during global
+placement, in the channel below the quadrant pin that its bit reaches
+(flow/xbar_slice/schedule_stages.tcl), and released for legalization.
+
+The first placement with the held stages (on the route-5 and route-4 views)
+read -729.2 ps after repair, at the scan inputs of row 1:
+
+.. code-block:: text
+
+   1  142.2  152.2   81.2  184.0 ^ input2439/Y (BUFx6f_ASAP7_75t_L)
+             4237.8 1405.5 1589.5 ^ u_quadrant_in0_out0/scan_in[7] (xbar_quadrant)
+
+The partitions' timing views give their pins no slew limit, so placement
+repair left every net into a partition unchecked. The top's constraints now
+set the library's 320 ps on the whole design (``set_max_transition``).
+Checked that way, the placed top also showed the ring, reset and scan inputs
+of the partitions at 700 ps to 4.2 ns of slew. Port buffers that global
+placement had left far from their ports (the scan outputs' stood beside the
+quadrants, 700 um from the pins) move to the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement (views of route-5 and route-4)
+     - Setup after placement
+     - Setup after the tree (SS)
+     - Endpoints under 0
+   * - schedule stages held
+     - -729.2
+     - -820.4
+     - 31
+   * - and the slew limit on the design
+     - -4.6
+     - -48.7
+     - 31 (scan inputs, one ingress register, 26 request inputs)
+   * - and no buffer on the request and grant ports
+     - -2.7
+     - -37.7
+     - 4 (scan inputs of row 1, one ingress register)
+
+The request inputs had missed setup by up to 10.5 ps with a buffer at each
+port. Without it they missed hold by up to 8.4 ps, which the hold repair can
+take up. The arbiter's pin window for these inputs is only a few ps wider
+than the budget needs, because the on-chip variation of the long clock
+trunk counts against it.
+
+The global route of that placement (on these placements' views) did not
+converge: 4,359, 3,876 and 2,427 overflowing cells after 5, 10 and 15 passes,
+against 72, 77 and 1 in route-6. Nearly all were horizontal runs over rows 3
+and 4 where the partitions leave no horizontal track:
+
+.. code-block:: text
+
+   g_output_half[0].u_schedule_pipe.stage1_input[32]/D  at 147.04 328.59 (channel 3/4)
+   wire23149 (BUFx12)                              Y  at 191.65 250.83 (east strip)
+
+Placement repair had buffered the nets between channels, which cross a
+partition on M7, at the mean layer's resistance (2.6 times M7's), and the
+nearest legal place for those buffers was the strip beside the column. The
+643 nets whose pins all lie inside the column and more than 30 um apart were
+then held from buffering until the tree, and the top repaired only hold
+there and setup at global routing, because setup repair at the tree on held
+nets stopped with ODB-0372 (commit 920492b). That global route converged
+with no overflow after 25 passes, with 317, 41, 93, 15 and 1 overflowing
+cells after 5, 10, 15, 20 and 25. Timed on it without repair (a copy of the
+database in a folder of its own), setup missed by 2,044 ps, because the held
+nets included the scan outputs of row 1, which ran 700 um unbuffered with
+6.4 ns of slew at the port buffer:
+
+.. code-block:: text
+
+   1  165.5  200.2  473.0 1077.1 v u_quadrant_in0_out0/scan_out[5] (xbar_quadrant)
+   1    5.3  217.6 2815.0 3892.2 v output4835/Y (BUFx2_ASAP7_75t_L)
+
+and the repair after global routing worked for over 40 minutes on one batch
+of nets before the run was stopped.
+
+Such a net can only be buffered in the channels, so each now gets one BUFx6f
+repeater in every channel from its driver's to the last before its farthest
+load, at the mean x of the loads it drives (flow/xbar_slice/
+channel_repeaters.tcl, commit a16e24a): 690 repeaters on 630 nets. Setup at
+placement then read +71.9 ps and after the tree -41.0 ps. Its global route
+converged with no overflow after 25 passes (945, 21, 492 and 17 overflowing
+cells after 5, 10, 15 and 20), with most of the early overflow on M7 over
+row 4 between x 140 and 180 um, where the schedule runs between channels
+stood within the middle half of the column, over the quadrants' schedule
+pins. The schedule registers were then spread over the whole column width
+in their pins' order (commit after a16e24a), which read +71.5 ps at
+placement and -34.9 ps after the tree.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M3     2877987   1232862   42.84%   0 / 0 / 0
+   M5     2798315   1135497   40.58%   0 / 0 / 0
+   M7     2741429    546412   19.93%   0 / 0 / 0
+   Total 15273613   4127560   27.02%   0 / 0 / 0
+
+Detailed routing trial
+======================
+
+To learn the cost of the top's detailed routing, the global route of commit
+920492b, unrepaired, went through detailed routing in a folder of its own at
+8 threads. The initial route took 37 minutes and 36 GB and left 20,071
+violations, mostly shorts and end-of-line spacing on M2 to M5 in the strips:
+
+.. code-block:: text
+
+   Viol/Layer     M2     M3     V3     M4     V4     M5
+   Short         579    306     79    428    246   1878
+   eolKeepOut   1176    395      0   1016      0    834
+
+The first repair pass stood at 10,695 violations at half its area after
+22 minutes, when the run was stopped to free memory for the global routes
+above. With 36 GB for one run, the top's detailed routing takes the machine
+alone.

@@ -4,9 +4,9 @@
 # the third stage of each output half must stand beside its quadrant's south
 # pins, and the stages before it no more than one row apart. Placement driven
 # by wire length alone put these registers anywhere between the arbiter and
-# the rows. Each register is held in its channel, below the pin that its bit
-# reaches, while global placement runs, and is released for legalization
-# afterwards (global_place.tcl).
+# the rows. Each register is held in its channel, below the quadrant that
+# its bit reaches, while global placement runs, and is released for
+# legalization afterwards (global_place.tcl).
 #
 #   half 1 (rows 4 and 3): stages 1 and 2 and the row 4 copy above the
 #   arbiter, the row 3 copy below row 3
@@ -72,6 +72,30 @@ proc stage_pin { stage signal index } {
   return "schedule_input\[[expr { 4 * $output + $bit }]\]"
 }
 
+# The schedule pins span the middle half of a quadrant's south edge, and
+# the runs between channels over that width overflowed M7 over row 4 in
+# global routing. The registers keep their pins' order but spread over the
+# whole column, and the third stage reaches its pin along the channel.
+source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
+lassign [slice_column_edges $block] column_left column_right
+set pins_left ""
+set pins_right ""
+foreach iterm [[dict get $quadrants 0 lower] getITerms] {
+  if { [string match schedule_* [[$iterm getMTerm] getName]] } {
+    lassign [$iterm getAvgXY] found x y
+    set x [expr { $x - [[[dict get $quadrants 0 lower] getBBox] xMin] }]
+    if { $pins_left == "" || $x < $pins_left } {
+      set pins_left $x
+    }
+    if { $pins_right == "" || $x > $pins_right } {
+      set pins_right $x
+    }
+  }
+}
+set margin [expr { 3 * $dbu }]
+set stretch [expr { double($column_right - $column_left - 2 * $margin) / ($pins_right - $pins_left) }]
+set column_left [expr { $column_left + $margin }]
+
 set placed 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -93,10 +117,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 737 "No schedule pin for $name."
   }
   lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [expr { $column_left + ($pin_x - [[$quadrant getBBox] xMin] - $pins_left) * $stretch }]
 
   # stack neighbouring bits on three rows, so that they do not all overlap
   set row [expr { $first_row + $index % 3 }]
-  set x [expr { $pin_x - [[$inst getMaster] getWidth] / 2 }]
+  set x [expr { round($pin_x - [[$inst getMaster] getWidth] / 2) }]
   set y [expr { [channel_top $quadrant] - $row * $row_height }]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
