@@ -797,8 +797,11 @@ SRAMs.
 The arbiter sits 10 um above the south die edge. That strip holds the wires
 of the 416 request and grant ports and the arbiter's clock tap. These ports
 have no buffer of their own. With one, the request inputs missed setup by up
-to 10 ps after the clock tree (run route-7), and without it they miss hold by
-up to 8 ps, which hold repair at global routing takes up.
+to 10 ps after the clock tree, and without it they missed hold by up to 8 ps
+there. After the repairs at global routing they still miss setup by up to
+21 ps (run route-7), because the arbiter's window at these pins is only a
+few ps wider than the budget, and the on-chip variation of the long clock
+trunk counts against it. This boundary is open.
 The request and grant registers lie along the arbiter's south pins, and the
 schedule output registers lie on its north side. The ring pins are on the
 south edge with the clocks and resets, since the ring runs at 100 MHz and its

@@ -157,8 +157,45 @@ cells after 5, 10, 15 and 20), with most of the early overflow on M7 over
 row 4 between x 140 and 180 um, where the schedule runs between channels
 stood within the middle half of the column, over the quadrants' schedule
 pins. The schedule registers were then spread over the whole column width
-in their pins' order (commit after a16e24a), which read +71.5 ps at
-placement and -34.9 ps after the tree.
+in their pins' order (commit 15c099c), which read +71.5 ps at placement and
+-34.9 ps after the tree, and its global route converged in 432 s against
+905 s, with 150 and 142 overflowing cells after 5 and 10 passes. Both runs
+then went through the flow's repairs after global routing, each in a folder
+of its own from the same placed views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Global route
+     - Setup at SS after design repair
+     - After timing repair
+     - Hold
+   * - 920492b, nets held, no repeaters
+     - 0 overflow, 993 s
+     - design repair stopped after 40 minutes on one batch
+     - not reached
+     - not reached
+   * - a16e24a, channel repeaters
+     - 0 overflow, 905 s
+     - -172.7 ps, 290 endpoints (design repair 1,547 s)
+     - -62.2 ps, 230 endpoints, worst at the scan inputs of row 1
+     - 732 endpoints, -15.3 ps worst in repair when stopped
+   * - 15c099c, registers spread
+     - 0 overflow, 432 s
+     - -120.4 ps, 155 endpoints (design repair 739 s)
+     - -21.3 ps, 67 endpoints, worst at the request inputs
+     - 1,044 endpoints, -222.6 ps before repair, -156.6 ps when stopped
+
+The hold misses of the last run are worst at the partitions' ring inputs.
+The ring passes from one partition's ring outputs to the next one's inputs
+through the channel repeaters alone, and the partitions' ring clock pins hang
+on the two ring branches, which are not balanced to the partitions' view
+insertion as the core clock's taps are. That is the likely cause of the 222
+ps, and it was not traced further. Hold repair was adding
+delay cells at about one endpoint in six seconds when the runs were stopped
+to close the session. The ring clock needs a balanced tap at each partition,
+as the core clock has, before the top goes on to detailed routing.
 
 .. code-block:: text
 

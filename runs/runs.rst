@@ -272,3 +272,43 @@ mutant trials.
      - 0
      - 0
      - 5,446 (sign-off)
+   * - route-7 top, held nets
+     - 920492b
+     - xbar_slice
+     - global route converged, stopped in its design repair
+     - -962.1 after the tree (hold repair only)
+     - -11,842 after the tree
+     - -14.5 after the tree
+     - 0
+     - not run
+     - not read
+   * - route-7 top, detailed-routing trial
+     - 920492b, unrepaired global route
+     - xbar_slice
+     - initial detailed route, stopped in the first repair pass
+     - -2,044.0 at global route, unrepaired
+     - -30,806 at global route
+     - -116.5 at global route
+     - 0
+     - 20,071 after the initial route, 10,695 at half the first pass
+     - not read
+   * - route-7 top, channel repeaters
+     - a16e24a
+     - xbar_slice
+     - global route converged and repaired for setup, stopped in hold repair
+     - -62.2 after repair (-172.7 before)
+     - -2,531 after repair
+     - -15.3 in hold repair
+     - 0
+     - not run
+     - not read
+   * - route-7 top, registers spread
+     - 15c099c
+     - xbar_slice
+     - global route converged and repaired for setup, stopped in hold repair
+     - -21.3 after repair (-120.4 before)
+     - -391 after repair
+     - -222.6 before hold repair, -156.6 when stopped
+     - 0
+     - not run
+     - not read
