@@ -74,3 +74,5 @@ ci-15, on commit 2c58cd0 (the routed hold swaps with their RVT twins, the
 slice's schedule stages held in the channels, its slew limit, port buffers
 and nets across the partitions), passed in 15 min 25 s on a clean clone with
 an empty HOME, while the top was being placed.
+ci-16, on commit 15c099c (the slice's channel repeaters and spread schedule
+registers), passed in 16 min 18 s.
