@@ -187,15 +187,28 @@ of its own from the same placed views:
      - -21.3 ps, 67 endpoints, worst at the request inputs
      - 1,044 endpoints, -222.6 ps before repair, -156.6 ps when stopped
 
+Hold repair was adding delay cells at about one endpoint in six seconds
+when the runs were stopped.
+
 The hold misses of the last run are worst at the partitions' ring inputs.
 The ring passes from one partition's ring outputs to the next one's inputs
 through the channel repeaters alone, and the partitions' ring clock pins hang
 on the two ring branches, which are not balanced to the partitions' view
-insertion as the core clock's taps are. That is the likely cause of the 222
-ps, and it was not traced further. Hold repair was adding
-delay cells at about one endpoint in six seconds when the runs were stopped
-to close the session. The ring clock needs a balanced tap at each partition,
-as the core clock has, before the top goes on to detailed routing.
+insertion as the core clock's taps are. Timed after the tree with
+placement parasitics, the ring clock reaches ``u_quadrant_in1_out1`` at
+762.1 ps and ``u_quadrant_in1_out0`` at 1,122.4 ps at FF, with 1,830 ps of
+slew at the first pin:
+
+.. code-block:: text
+
+                        762.1  762.1   clock network delay (propagated)
+              1829.7    0.0  762.1 ^ u_quadrant_in1_out1/ring_clk (xbar_quadrant)
+                       1122.4 1122.4   clock network delay (propagated)
+
+so each partition's ring clock pin needs a buffered tap of its own, balanced
+like the core clock's, before the top goes on to detailed routing.
+
+The global route of commit a16e24a ended as:
 
 .. code-block:: text
 
@@ -223,3 +236,16 @@ The first repair pass stood at 10,695 violations at half its area after
 22 minutes, when the run was stopped to free memory for the global routes
 above. With 36 GB for one run, the top's detailed routing takes the machine
 alone.
+
+Not done
+========
+
+The top's hold repair at global routing, its detailed routing, final stage,
+stream and sign-off, the flat timing of the slice and the split of the
+static drop were not run on a finished database. The quadrant's static drop
+(0.78% and 0.80%) stays open, because a grid change rebuilds the partition
+from its floorplan. The routed hold swaps leave the quadrant's hold margin
+at +0.5 ps (TT), and a routed ECO that rewires the remaining buffers to hold
+buffers was not tried. The Vt swap script repeats its loop that undoes swaps
+on failing paths, once for the setup swaps and once for the hold swaps, and
+was left so, because any change to it rebuilds both partitions' final stages.
