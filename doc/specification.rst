@@ -1066,8 +1066,10 @@ the partition's south edge. The arbiter's tap sits in the 10 um strip below it.
 The taps are balanced to the insertion delay that each partition's timing view
 gives. The top's registers hang on branches in the strips, one in each strip
 at every trunk node, because a partition leaves no horizontal layer for a
-clock net to cross it. The ring clock likewise feeds a branch in each strip,
-at the height of the channel above the arbiter. The SRAM clock pins join the
+clock net to cross it. The ring clock reaches each partition's pin through a chain and a tap of its
+own, with the stage count of the core clock's chains, and feeds the top's own
+ring registers through a branch in each strip, at the height of the channel
+above the arbiter. The SRAM clock pins join the
 register tree of their partition.
 
 The tree of ``core_clk`` must reach every register of a level within 80 ps

@@ -205,8 +205,14 @@ slew at the first pin:
               1829.7    0.0  762.1 ^ u_quadrant_in1_out1/ring_clk (xbar_quadrant)
                        1122.4 1122.4   clock network delay (propagated)
 
-so each partition's ring clock pin needs a buffered tap of its own, balanced
-like the core clock's, before the top goes on to detailed routing.
+so each partition's ring clock pin now gets a chain and a tap of its own,
+with the stage count of the core clock's chains (commit after 1d1e570). After
+the tree of that flow (same placement, placement parasitics), the ring clock
+reaches the two quadrants at 238.8 and 318.1 ps at FF with 10 ps of slew,
+and the setup and hold figures after the tree did not change. The top's own
+ring registers still hang on the two branches and are clocked at up to
+714.2 ps, 537 ps after the arbiter's pin, so the top's ring node is not yet
+balanced with the partitions. The global route of this flow was not run.
 
 The global route of commit a16e24a ended as:
 

@@ -39,6 +39,29 @@ proc trunk_buffer { name x y input } {
   return $output
 }
 
+# Make a chain of stages buffers from the root net at port_x, spread evenly
+# along the run west to x, then up the strip to y, and return its output net.
+proc trunk_chain { prefix root_net port_x x y } {
+  set root_y $::slice_root_y
+  set stages $::slice_stages
+  set net $root_net
+  set rise [expr { $y - $root_y }]
+  set run [expr { $x - $port_x }]
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set fraction [expr { double($stage) / $stages }]
+    set along [expr { $fraction * (abs($run) + abs($rise)) }]
+    if { $along <= abs($run) } {
+      set stage_x [expr { $port_x + ($run < 0 ? -$along : $along) }]
+      set stage_y $root_y
+    } else {
+      set stage_x $x
+      set stage_y [expr { $root_y + ($along - abs($run)) * ($rise < 0 ? -1 : 1) }]
+    }
+    set net [trunk_buffer ${prefix}_$stage $stage_x $stage_y $net]
+  }
+  return $net
+}
+
 proc box_center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
@@ -75,6 +98,8 @@ foreach node $nodes {
   set longest [expr { max($longest, $length) }]
 }
 set stages [expr { max(1, int(ceil(double($longest) / $trunk_spacing))) }]
+set ::slice_root_y $root_y
+set ::slice_stages $stages
 
 # root buffer at the port, then one chain to each node
 set root_net [trunk_buffer clktrunk_root $port_x $root_y $clock_net]
@@ -82,22 +107,7 @@ set ::slice_trunk_nodes {}
 set index 0
 foreach node $nodes {
   lassign $node name pin pin_x node_y
-  set net $root_net
-  set rise [expr { $node_y - $root_y }]
-  set run [expr { $trunk_x - $port_x }]
-  for { set stage 1 } { $stage <= $stages } { incr stage } {
-    # spread the stages evenly along the run west, then up the strip
-    set fraction [expr { double($stage) / $stages }]
-    set along [expr { $fraction * (abs($run) + abs($rise)) }]
-    if { $along <= abs($run) } {
-      set x [expr { $port_x + ($run < 0 ? -$along : $along) }]
-      set y $root_y
-    } else {
-      set x $trunk_x
-      set y [expr { $root_y + ($along - abs($run)) * ($rise < 0 ? -1 : 1) }]
-    }
-    set net [trunk_buffer clktrunk_${index}_$stage $x $y $net]
-  }
+  set net [trunk_chain clktrunk_$index $root_net $port_x $trunk_x $node_y]
   set tap_net [trunk_buffer clktap_$index $pin_x $node_y $net]
   $pin connect $tap_net
   set west_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $net]
@@ -166,9 +176,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The ring clock's sinks stand in both strips and at every partition, so its
-# port feeds a west and an east branch, and each sink joins the branch on its
-# own side, as the core clock's do. The branches stand at the height of the
+# The top's own ring clock sinks stand in both strips, so its port feeds a
+# west and an east branch, and each sink joins the branch on its own side, as
+# the core clock's do. The branches stand at the height of the
 # channel above the arbiter, because the south strip is full of the request
 # and grant port buffers. Each branch drives its few sinks itself: given to
 # the tree builder, the west branch's buffer came back with three clones, one
@@ -176,10 +186,28 @@ foreach inst [$block getInsts] {
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
-  if { [$iterm isInputSignal] } {
+  if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
     lappend ring_sinks $iterm
   }
 }
+
+# Each partition's ring clock pin gets a chain and tap of its own, with the
+# stage count of the core clock's chains, one strip track further west. On
+# the two branches, the partition pins up to 700 um away saw 1.8 ns of slew,
+# and neighbouring quadrants were clocked 360 ps apart at FF.
+lassign [box_center [[$block findBTerm ring_clk] getBBox]] ring_port_x ring_port_y
+set ring_root [trunk_buffer clkring_root $ring_port_x $root_y $ring_net]
+set ring_trunk_x [expr { $trunk_x - 3 * $dbu }]
+set index 0
+foreach node $nodes {
+  lassign $node name pin pin_x node_y
+  set ring_pin [[$block findInst $name] findITerm ring_clk]
+  lassign [box_center [$ring_pin getBBox]] ring_pin_x ring_pin_y
+  set net [trunk_chain clkringtrunk_$index $ring_root $ring_port_x $ring_trunk_x $node_y]
+  $ring_pin connect [trunk_buffer clkringtap_$index $ring_pin_x $node_y $net]
+  incr index
+}
+puts "Clock tree: ring clock chains to [llength $nodes] partitions"
 set ring_y [lindex $nodes 1 3]
 set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }] $ring_y $ring_net] \
   [trunk_buffer clkring_east $east_x $ring_y $ring_net]]
