@@ -206,7 +206,7 @@ slew at the first pin:
                        1122.4 1122.4   clock network delay (propagated)
 
 so each partition's ring clock pin now gets a chain and a tap of its own,
-with the stage count of the core clock's chains (commit after 1d1e570). After
+with the stage count of the core clock's chains (commit 2953ee6). After
 the tree of that flow (same placement, placement parasitics), the ring clock
 reaches the two quadrants at 238.8 and 318.1 ps at FF with 10 ps of slew,
 and the setup and hold figures after the tree did not change. The top's own
