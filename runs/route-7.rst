@@ -179,16 +179,19 @@ of its own from the same placed views:
    * - a16e24a, channel repeaters
      - 0 overflow, 905 s
      - -172.7 ps, 290 endpoints (design repair 1,547 s)
-     - -62.2 ps, 230 endpoints, worst at the scan inputs of row 1
-     - 732 endpoints, -15.3 ps worst in repair when stopped
+     - -62.2 ps, 230 endpoints, worst at the scan inputs of row 1; -76.9 ps
+       (TNS -2,545 ps) after the hold repair and the incremental routes, with
+       no overflow
+     - 732 endpoints, -15.3 ps before repair; +11.2 ps (SS) and +1.5 ps (FF)
+       after it
    * - 15c099c, registers spread
      - 0 overflow, 432 s
      - -120.4 ps, 155 endpoints (design repair 739 s)
      - -21.3 ps, 67 endpoints, worst at the request inputs
      - 1,044 endpoints, -222.6 ps before repair, -156.6 ps when stopped
 
-Hold repair was adding delay cells at about one endpoint in six seconds
-when the runs were stopped.
+In the last run, hold repair was adding delay cells at about one endpoint
+in six seconds when it was stopped to close the session.
 
 The hold misses of the last run are worst at the partitions' ring inputs.
 The ring passes from one partition's ring outputs to the next one's inputs

@@ -295,10 +295,10 @@ mutant trials.
    * - route-7 top, channel repeaters
      - a16e24a
      - xbar_slice
-     - global route converged and repaired for setup, stopped in hold repair
-     - -62.2 after repair (-172.7 before)
-     - -2,531 after repair
-     - -15.3 in hold repair
+     - global route converged and repaired
+     - -76.9 after repair (-172.7 before)
+     - -2,545 after repair
+     - +1.5 after repair
      - 0
      - not run
      - not read

@@ -40,17 +40,19 @@ pins, or for RVT twins, without touching a wire
 ([runs/route-7.rst](runs/route-7.rst)).
 
 The top is not routed in detail. Its global route converges with no
-overflow (route-7, flow of commit 15c099c) with the schedule registers held
-in the channels, the library's slew limit set on the nets into the
-partitions, and a repeater in every channel on the nets that cross a
-partition inside the column. After the timing repair at global route, setup
-misses by 21.3 ps at 67 endpoints (against 194 ps before repair in route-6),
-and hold misses at 1,044 endpoints, by up to 222.6 ps at the partitions' ring
-inputs, whose ring clock is not balanced to the partitions. A trial of its
-detailed routing left 20,071 violations after the initial route and needed
-36 GB ([runs/route-7.rst](runs/route-7.rst)). The flat timing of the slice,
-the split of the static drop and the top's own sign-off wait for the routed
-top.
+overflow (route-7) with the schedule registers held in the channels, the
+library's slew limit set on the nets into the partitions, and a repeater in
+every channel on the nets that cross a partition inside the column. With
+the flow of commit a16e24a, the repairs at global route leave setup 76.9 ps
+short at SS (against 194 ps before repair in route-6) and hold met (+1.5 ps
+at FF). With the schedule registers spread over the column (commit
+15c099c), setup after its repair misses by 21.3 ps, but hold misses by up to
+222.6 ps at the partitions' ring inputs, whose ring clock ran on two
+unbalanced branches. Each partition's ring clock pin now has a chain of its
+own (commit 2953ee6, not yet routed). A trial of the top's detailed routing
+left 20,071 violations after the initial route and needed 36 GB
+([runs/route-7.rst](runs/route-7.rst)). The flat timing of the slice, the
+split of the static drop and the top's own sign-off wait for the routed top.
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
@@ -59,7 +61,7 @@ RTL change needs a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-7 (ea162c1) |
-| Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow, -21.3 ps at SS after repair (-120.4 ps before), hold -222.6 ps at the ring inputs before hold repair | route-4 (6622de6), route-7 (15c099c) |
+| Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow, -76.9 ps at SS and hold +1.5 ps (FF) after repair (a16e24a); -21.3 ps after setup repair, hold -222.6 ps at the ring inputs (15c099c) | route-4 (6622de6), route-7 |
 | Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +3.6 ps (SS), +0.5 ps (TT), +1.0 ps (FF) in sign-off, after the routed hold swaps | route-7 (ea162c1) |
 | Detailed routing | no violation | arbiter 0 (route-4); quadrant 0 after eight passes (route-5, 6622de6) | route-4, route-5 |
 | Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps | route-4 (`make xbar_arbiter-timing`) |
