@@ -111,13 +111,14 @@ quadrants, 700 um from the pins) move to the ports.
      - 4 (scan inputs of row 1, one ingress register)
 
 The request inputs had missed setup by up to 10.5 ps with a buffer at each
-port. Without it they missed hold by up to 8.4 ps, which the hold repair can
-take up. The arbiter's pin window for these inputs is only a few ps wider
+port. Without it they missed hold by up to 8.4 ps, which the hold repair at
+global routing took up in the run of commit a16e24a below, while in the run
+of commit 15c099c they were again the worst setup paths after repair, at
+-21.3 ps. The arbiter's pin window for these inputs is only a few ps wider
 than the budget needs, because the on-chip variation of the long clock
 trunk counts against it.
 
-The global route of that placement (on these placements' views) did not
-converge: 4,359, 3,876 and 2,427 overflowing cells after 5, 10 and 15 passes,
+The global route of that placement did not converge: 4,359, 3,876 and 2,427 overflowing cells after 5, 10 and 15 passes,
 against 72, 77 and 1 in route-6. Nearly all were horizontal runs over rows 3
 and 4 where the partitions leave no horizontal track:
 
