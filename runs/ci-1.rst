@@ -76,3 +76,5 @@ and nets across the partitions), passed in 15 min 25 s on a clean clone with
 an empty HOME, while the top was being placed.
 ci-16, on commit 15c099c (the slice's channel repeaters and spread schedule
 registers), passed in 16 min 18 s.
+ci-17, on commit 23069ff (the ring clock chains and the route-7 records),
+passed in 17 min 21 s.
