@@ -272,6 +272,26 @@ mutant trials.
      - 0
      - 0
      - 5,446 (sign-off)
+   * - route-7 top, schedule stages held
+     - 93a00d4 without its slew limit (working tree)
+     - xbar_slice
+     - tree, on the route-5 and route-4 views
+     - -820.4 after the tree (-729.2 after placement)
+     - -9,031 after the tree
+     - -2.1 after the tree
+     - not run
+     - not run
+     - not read
+   * - route-7 top, slew limit and port buffers
+     - 93a00d4
+     - xbar_slice
+     - global route, stopped at 19 passes without converging
+     - -37.7 after the tree
+     - -63.4 after the tree
+     - -5.2 after the tree
+     - 4,359, 3,876 and 2,427 cells after 5, 10 and 15 passes
+     - not run
+     - not read
    * - route-7 top, held nets
      - 920492b
      - xbar_slice
@@ -310,5 +330,15 @@ mutant trials.
      - -391 after repair
      - -222.6 before hold repair, -156.6 when stopped
      - 0
+     - not run
+     - not read
+   * - route-7 top, ring clock chains
+     - 2953ee6
+     - xbar_slice
+     - tree only, from the placement of 15c099c
+     - -34.9 after the tree
+     - -68.8 after the tree
+     - -12.0 after the tree
+     - not run
      - not run
      - not read
