@@ -10,24 +10,8 @@
 source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set repeater_cell BUFx6f_ASAP7_75t_L
-
-# free bands of the column from south to north, as {low high} in dbu
-set boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend boxes [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-  }
-}
-set boxes [lsort -integer -index 0 $boxes]
-set ::slice_bands {}
-set low [$core yMin]
-foreach box $boxes {
-  lappend ::slice_bands [list $low [lindex $box 0]]
-  set low [lindex $box 1]
-}
-lappend ::slice_bands [list $low [$core yMax]]
+set ::slice_bands [slice_column_bands $block]
 
 # Return the band of a pin: a partition pin belongs to the band at its edge,
 # and a cell that global placement left over a partition to the nearest.
@@ -98,12 +82,7 @@ foreach net [slice_crossing_nets $block] {
       if { [$iterm isOutputSignal] } {
         continue
       }
-      if { [string match xing_* [[$iterm getInst] getName]] } {
-        set load_band [expr { $band + $step }]
-      } else {
-        set load_band [pin_band $iterm]
-      }
-      if { $step * ($load_band - $band) > 0 } {
+      if { $step * ([pin_band $iterm] - $band) > 0 } {
         lappend beyond "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         lassign [$iterm getAvgXY] found x y
         incr sum_x $x

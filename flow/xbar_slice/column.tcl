@@ -15,6 +15,25 @@ proc slice_column_edges { block } {
   return [list $left $right]
 }
 
+# Return the free bands of the column from south to north, the south strip,
+# the channels and the north strip, as {low high} in database units.
+proc slice_column_bands { block } {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  set bands {}
+  set low [[$block getCoreArea] yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lappend bands [list $low [lindex $span 0]]
+    set low [lindex $span 1]
+  }
+  lappend bands [list $low [[$block getCoreArea] yMax]]
+  return $bands
+}
+
 # Return the nets that cross a partition inside the column: every pin lies
 # between the column's edges, and the pins span more than one channel.
 proc slice_crossing_nets { block } {

@@ -12,25 +12,13 @@
 source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 lassign [slice_column_edges $block] column_left column_right
-set blocks {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend blocks [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-  }
-}
 set column_middle [expr { ($column_left + $column_right) / 2 }]
 
 # middle heights of the south strip, the channels and the north strip
-set edges [list [$core yMin]]
-foreach span [lsort -integer -index 0 $blocks] {
-  lappend edges {*}$span
-}
-lappend edges [$core yMax]
 set channels {}
-foreach { low high } $edges {
-  lappend channels [expr { ($low + $high) / 2 }]
+foreach band [slice_column_bands $block] {
+  lappend channels [expr { ([lindex $band 0] + [lindex $band 1]) / 2 }]
 }
 
 proc strip_side { x } {

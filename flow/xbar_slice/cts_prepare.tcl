@@ -39,11 +39,10 @@ proc trunk_buffer { name x y input } {
   return $output
 }
 
-# Make a chain of stages buffers from the root net at port_x, spread evenly
-# along the run west to x, then up the strip to y, and return its output net.
-proc trunk_chain { prefix root_net port_x x y } {
-  set root_y $::slice_root_y
-  set stages $::slice_stages
+# Make a chain of stages buffers from the root net at port_x root_y, spread
+# evenly along the run west to x, then up the strip to y, and return its
+# output net.
+proc trunk_chain { prefix stages root_net port_x root_y x y } {
   set net $root_net
   set rise [expr { $y - $root_y }]
   set run [expr { $x - $port_x }]
@@ -98,8 +97,6 @@ foreach node $nodes {
   set longest [expr { max($longest, $length) }]
 }
 set stages [expr { max(1, int(ceil(double($longest) / $trunk_spacing))) }]
-set ::slice_root_y $root_y
-set ::slice_stages $stages
 
 # root buffer at the port, then one chain to each node
 set root_net [trunk_buffer clktrunk_root $port_x $root_y $clock_net]
@@ -107,7 +104,7 @@ set ::slice_trunk_nodes {}
 set index 0
 foreach node $nodes {
   lassign $node name pin pin_x node_y
-  set net [trunk_chain clktrunk_$index $root_net $port_x $trunk_x $node_y]
+  set net [trunk_chain clktrunk_$index $stages $root_net $port_x $root_y $trunk_x $node_y]
   set tap_net [trunk_buffer clktap_$index $pin_x $node_y $net]
   $pin connect $tap_net
   set west_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $net]
@@ -203,7 +200,7 @@ foreach node $nodes {
   lassign $node name pin pin_x node_y
   set ring_pin [[$block findInst $name] findITerm ring_clk]
   lassign [box_center [$ring_pin getBBox]] ring_pin_x ring_pin_y
-  set net [trunk_chain clkringtrunk_$index $ring_root $ring_port_x $ring_trunk_x $node_y]
+  set net [trunk_chain clkringtrunk_$index $stages $ring_root $ring_port_x $root_y $ring_trunk_x $node_y]
   $ring_pin connect [trunk_buffer clkringtap_$index $ring_pin_x $node_y $net]
   incr index
 }

@@ -94,7 +94,7 @@ foreach iterm [[dict get $quadrants 0 lower] getITerms] {
 }
 set margin [expr { 3 * $dbu }]
 set stretch [expr { double($column_right - $column_left - 2 * $margin) / ($pins_right - $pins_left) }]
-set column_left [expr { $column_left + $margin }]
+set spread_left [expr { $column_left + $margin }]
 
 set placed 0
 foreach inst [$block getInsts] {
@@ -117,11 +117,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 737 "No schedule pin for $name."
   }
   lassign [$pin getAvgXY] found pin_x pin_y
-  set pin_x [expr { $column_left + ($pin_x - [[$quadrant getBBox] xMin] - $pins_left) * $stretch }]
+  set spread_x [expr { $spread_left + ($pin_x - [[$quadrant getBBox] xMin] - $pins_left) * $stretch }]
 
   # stack neighbouring bits on three rows, so that they do not all overlap
   set row [expr { $first_row + $index % 3 }]
-  set x [expr { round($pin_x - [[$inst getMaster] getWidth] / 2) }]
+  set x [expr { round($spread_x - [[$inst getMaster] getWidth] / 2) }]
   set y [expr { [channel_top $quadrant] - $row * $row_height }]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
