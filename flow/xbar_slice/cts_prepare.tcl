@@ -173,13 +173,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The top's own ring clock sinks stand in both strips, so its port feeds a
-# west and an east branch, and each sink joins the branch on its own side, as
-# the core clock's do. The branches stand at the height of the
-# channel above the arbiter, because the south strip is full of the request
-# and grant port buffers. Each branch drives its few sinks itself: given to
-# the tree builder, the west branch's buffer came back with three clones, one
-# of them in the middle of the column.
+# ring clock sinks of the top
 set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_sinks {}
 foreach iterm [$ring_net getITerms] {
@@ -205,14 +199,27 @@ foreach node $nodes {
   incr index
 }
 puts "Clock tree: ring clock chains to [llength $nodes] partitions"
-set ring_y [lindex $nodes 1 3]
-set ring_branches [list [trunk_buffer clkring_west [expr { $trunk_x + 2 * $dbu }] $ring_y $ring_net] \
-  [trunk_buffer clkring_east $east_x $ring_y $ring_net]]
+
+# The top's own ring clock sinks, the ring stage's clock gate and one
+# register, stand together in the east strip, so a chain like the
+# partitions' ends at their centre. Two branch buffers in the channel above
+# the arbiter, driven from the port net itself, had given the gate 650 ps of
+# slew at FF and clocked the ring registers about 0.5 ns after the
+# partitions' ring pins.
+set sum_x 0
+set sum_y 0
 foreach iterm $ring_sinks {
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [lindex $ring_branches [expr { $x < $column_middle ? 0 : 1 }]]
+  set sum_x [expr { $sum_x + $x }]
+  set sum_y [expr { $sum_y + $y }]
 }
-puts "Clock tree: [llength $ring_sinks] ring clock sinks on a west and an east branch"
+set sink_count [llength $ring_sinks]
+set ring_stage_net [trunk_chain clkringstage $stages $ring_root $ring_port_x $root_y \
+  [expr { $sum_x / $sink_count }] [expr { $sum_y / $sink_count }]]
+foreach iterm $ring_sinks {
+  $iterm connect $ring_stage_net
+}
+puts "Clock tree: $sink_count ring clock sinks of the top on a chain of their own"
 
 # The tree builder splits the net list at spaces and looks each name up as
 # stored, so the names are joined without list quoting.
