@@ -159,10 +159,12 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # hold repair, which buffers at the load in its channel. Setup waits for
 # global routing, because the placement estimate prices these nets at the
 # mean layer, and setup repair on them stopped with ODB-0372 while they were
-# held and put their buffers in the strips once they were not.
-source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
+# held and put their buffers in the strips once they were not. Every held net
+# is released, not only those that cross a partition now: legalisation moves
+# cells, and a net held at placement that no longer crossed stopped the
+# setup repair at global routing with ODB-0372.
 set released 0
-foreach net [slice_crossing_nets $block] {
+foreach net [$block getNets] {
   if { [$net isDoNotTouch] } {
     $net setDoNotTouch 0
     incr released
