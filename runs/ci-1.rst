@@ -78,3 +78,7 @@ ci-16, on commit 15c099c (the slice's channel repeaters and spread schedule
 registers), passed in 16 min 18 s.
 ci-17, on commit 23069ff (the ring clock chains and the route-7 records),
 passed in 17 min 21 s.
+
+ci-18, on commit e546f54 (the top's ring stage on a chain of its own and
+every held net released before the repairs), passed in 18 min 54 s on a
+clean clone with an empty HOME, while the top was being routed globally.
