@@ -292,6 +292,15 @@ $(addsuffix -picture,$(PARTITIONS)): %-picture: $(BUILD)/%/results/6_final.odb
 	XBAR_PICTURE_DB=$< XBAR_PICTURE_DEF=$(BUILD)/checks/$*_final.def openroad -no_splash -exit scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/checks/$*_final.def doc/images/$*_route.png 400 600 $(kit_lef)
 
+# Layout picture of the routed top, with the partitions' routed abstracts,
+# made by hand like the others.
+.PHONY: xbar_slice-picture
+xbar_slice-picture: $(BUILD)/xbar_slice/results/6_final.odb
+	mkdir -p $(BUILD)/checks
+	XBAR_PICTURE_DB=$< XBAR_PICTURE_DEF=$(BUILD)/checks/xbar_slice_final.def openroad -no_splash -exit scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/checks/xbar_slice_final.def doc/images/xbar_slice_route.png 160 700 \
+	  $(kit_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level)_final.lef)
+
 # Continuous integration: the bench and its mutants on the RTL, the flow's
 # part above, and the early sign-off of every level, on the partitions'
 # detailed placements and the top's netlist. One make builds them all, so

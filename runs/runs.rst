@@ -342,3 +342,33 @@ mutant trials.
      - not run
      - not run
      - not read
+   * - route-8 top, ring stage chain
+     - 56e53b1
+     - xbar_slice
+     - tree only, from the placement of 81b38a2
+     - -34.9 after the tree
+     - -68.8 after the tree
+     - -12.0 after the tree (ring clock +11.1)
+     - not run
+     - not run
+     - not read
+   * - route-8 top, first global route
+     - 56e53b1
+     - xbar_slice
+     - stopped in the setup repair at global route (ODB-0372)
+     - -117.9 in the repair (-220.1 before)
+     - -604.4 in the repair
+     - not reached
+     - 0
+     - not run
+     - not read
+   * - route-8 top
+     - e546f54
+     - xbar_slice
+     - global route converged and repaired, then detailed routing
+     - -73.2 after repair (-75.4 before)
+     - -154.6 after repair
+     - +0.7 after repair (+10.3 at SS)
+     - 0
+     - not reached: detailed routing ended at its third pass (608 violations) when the machine was shut down
+     - 8,980
