@@ -8,6 +8,12 @@ SDC_DIR ?= constraints
 CHECK_STAGE ?= 3_place
 RTL_FILES ?= rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Files whose modules only the top instantiates. The partitions read every
+# other file, so that a change to the top's own RTL leaves their synthesis,
+# and every stage after it, as they are.
+TOP_ONLY_RTL = $(addprefix rtl/,xbar_slice.sv xbar_slice_registers.sv xbar_ingress_lane.sv \
+  xbar_egress_merge.sv xbar_schedule_pipe.sv)
+
 PARTITIONS = xbar_quadrant xbar_arbiter
 LEVELS = $(PARTITIONS) xbar_slice
 
@@ -86,7 +92,7 @@ orfs_call = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) level
 define level_rules
 $(1)_dir := $(abspath $(BUILD))/$(1)
-$(1)_rtl ?= $(RTL_FILES)
+$(1)_rtl ?= $(filter-out $(TOP_ONLY_RTL),$(RTL_FILES))
 $(1)_sdc := $(SDC_DIR)/$(1).func.sdc
 $(1)_config := flow/common/config.mk flow/$(1)/config.mk
 $(1)_orfs = $$(call orfs_call,$(1),config.mk)
