@@ -190,7 +190,8 @@ specification gives these insertion delays (section Clocking).
      - south
      - input 40% of 10 ns (``shift``)
      - chain inputs, [9:0] row 1, [19:10] row 2, [29:20] row 3, [39:30]
-       row 4, [47:40] arbiter, [56:48] top (56 is the top's ring chain)
+       row 4, [47:40] arbiter, [56:48] top (56 is the top's ring chain).
+       A quadrant chain passes one head register in the top first.
    * - ``scan_out``
      - out
      - 57

@@ -1183,6 +1183,17 @@ If you raise the staging depth, add a core chain to the arbiter. With the 57
 chains the top has 57 ``scan_in`` pins, 57 ``scan_out`` pins and
 ``scan_en``.
 
+Each quadrant chain enters its partition through one plain register in the
+top, its scan head, clocked as the chain is (``ring_clk`` for chain 9 of a
+quadrant, ``core_clk`` for the others). The row 1 quadrant's scan pins lie
+about 900 um from the south scan pins, and in ``func`` the port budget of
+these pins leaves 90% of the cycle for the wire and the partition's own path
+(route-8 missed it by 73 ps). The head gives the wire to the partition pin a
+cycle of its own. The flow keeps the heads out of the top's own chains, so a
+quadrant chain is one flop longer at the top's pins than in the partition.
+The arbiter's chains start at its south pins beside the scan pins and have
+no head.
+
 
 Spares
 ======

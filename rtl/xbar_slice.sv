@@ -121,6 +121,9 @@ module xbar_slice
   logic [RING_DATA_BITS-1:0]    access_read_data;
   logic [SLICE_OWN_CHAINS-1:0]  unused_scan_in;
 
+  // scan head registers of the quadrants' chains
+  logic [4*QUADRANT_CHAINS-1:0] scan_head;
+
   // register the core reset at the south pins
   always_ff @(posedge core_clk) begin
     core_reset_pipe <= core_rst_n;
@@ -258,7 +261,7 @@ module xbar_slice
     .ring_out_data    (ring_data[1]),
     .ring_out_ack     (ring_ack[1]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[CHAINS_IN0_OUT1 +: QUADRANT_CHAINS]),
+    .scan_in          (scan_head[CHAINS_IN0_OUT1 +: QUADRANT_CHAINS]),
     .scan_out         (scan_out[CHAINS_IN0_OUT1 +: QUADRANT_CHAINS])
   );
 
@@ -291,7 +294,7 @@ module xbar_slice
     .ring_out_data    (ring_data[2]),
     .ring_out_ack     (ring_ack[2]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[CHAINS_IN1_OUT1 +: QUADRANT_CHAINS]),
+    .scan_in          (scan_head[CHAINS_IN1_OUT1 +: QUADRANT_CHAINS]),
     .scan_out         (scan_out[CHAINS_IN1_OUT1 +: QUADRANT_CHAINS])
   );
 
@@ -324,7 +327,7 @@ module xbar_slice
     .ring_out_data    (ring_data[3]),
     .ring_out_ack     (ring_ack[3]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[CHAINS_IN1_OUT0 +: QUADRANT_CHAINS]),
+    .scan_in          (scan_head[CHAINS_IN1_OUT0 +: QUADRANT_CHAINS]),
     .scan_out         (scan_out[CHAINS_IN1_OUT0 +: QUADRANT_CHAINS])
   );
 
@@ -357,7 +360,7 @@ module xbar_slice
     .ring_out_data    (ring_data[4]),
     .ring_out_ack     (ring_ack[4]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[CHAINS_IN0_OUT0 +: QUADRANT_CHAINS]),
+    .scan_in          (scan_head[CHAINS_IN0_OUT0 +: QUADRANT_CHAINS]),
     .scan_out         (scan_out[CHAINS_IN0_OUT0 +: QUADRANT_CHAINS])
   );
 
@@ -393,6 +396,24 @@ module xbar_slice
     .access_done      (access_done),
     .access_read_data (access_read_data)
   );
+
+  // Each quadrant chain starts with one plain register in the top, clocked as
+  // the chain is (chain 9 of each quadrant on ring_clk, the others on
+  // core_clk). The northmost quadrant's scan pins stand about 900 um from the
+  // south scan pins, more wire than the func mode's port budget leaves, so the
+  // wire to the partition pin gets a cycle of its own. The flow keeps these
+  // registers out of the top's own chains, so each adds one flop to its chain.
+  for (genvar c = 0; c < 4 * QUADRANT_CHAINS; c++) begin : g_scan_head
+    if (c % QUADRANT_CHAINS == QUADRANT_CHAINS - 1) begin : g_ring
+      always_ff @(posedge ring_clk) begin
+        scan_head[c] <= scan_in[c];
+      end
+    end else begin : g_core
+      always_ff @(posedge core_clk) begin
+        scan_head[c] <= scan_in[c];
+      end
+    end
+  end
 
   // Own chains are stitched by the scan flow, so their pins carry nothing here.
   assign unused_scan_in = scan_in[CHAINS_OWN +: SLICE_OWN_CHAINS];

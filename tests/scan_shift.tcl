@@ -196,7 +196,10 @@ dict for {chain names} $chains {
   puts [format "scan-shift: chain %2d  %-8s %4d flops  %4d inversions" $chain $clock $length $inversions]
 }
 
-# Partition scan pins at the top must be wired straight to the top's ports.
+# Partition scan pins at the top come from the top's ports. Each quadrant
+# chain passes one scan head register of the top on its way in, a plain flop
+# clocked as the chain is (chain 9 of a quadrant on ring_clk, the others on
+# core_clk); the arbiter's chains are wired straight.
 set bases {u_quadrant_in0_out0 0 u_quadrant_in1_out0 10 u_quadrant_in1_out1 20 u_quadrant_in0_out1 30 u_arbiter 40}
 foreach inst $partitions {
   set name [$inst getName]
@@ -205,9 +208,33 @@ foreach inst $partitions {
     continue
   }
   set base [dict get $bases $name]
+  set quadrant [string match u_quadrant* $name]
   for { set j 0 } { [$inst findITerm "scan_in\[$j\]"] != "NULL" } { incr j } {
     set port [expr { $base + $j }]
     lassign [scan_source [[$inst findITerm "scan_in\[$j\]"] getNet]] kind source count_in
+    set heads 0
+    if { $quadrant } {
+      if { $kind != "pin" || ![regexp {^(.*)/QN$} $source -> head_name] } {
+        chain_error "chain $port: $name/scan_in\[$j\] comes from [describe [list $kind $source]], not from a scan head register"
+        continue
+      }
+      set head [$block findInst $head_name]
+      if { ![dict exists $flops $head_name] || ![string match DFFHQN* [[$head getMaster] getName]] } {
+        chain_error "chain $port: the scan head $head_name is not a plain flop"
+        continue
+      }
+      if { [dict get $flops $head_name] } {
+        chain_error "chain $port: the scan head $head_name is on a chain already"
+      }
+      dict set flops $head_name 1
+      set head_clock [expr { $j == 9 ? "ring_clk" : "core_clk" }]
+      if { [clock_source [$head findITerm CLK]] != $head_clock } {
+        chain_error "chain $port: the scan head $head_name is clocked from '[clock_source [$head findITerm CLK]]', not $head_clock"
+      }
+      lassign [scan_source [[$head findITerm D] getNet]] kind source count_head
+      set count_in [expr { $count_in + $count_head + 1 }]
+      set heads 1
+    }
     if { $source != "scan_in\[$port\]" } {
       chain_error "chain $port: $name/scan_in\[$j\] comes from [describe [list $kind $source]], not from scan_in\[$port\]"
     }
@@ -218,9 +245,9 @@ foreach inst $partitions {
     if { [dict exists $chains $port] } {
       chain_error "chain $port is listed for both the top and $name"
     }
-    puts $table "$port 0 [expr { ($count_in + $count_out) % 2 }] $name"
-    puts [format "scan-shift: chain %2d  pins of %s scan_in\[%d\] and scan_out\[%d\], %d inversions" \
-      $port $name $j $j [expr { $count_in + $count_out }]]
+    puts $table "$port $heads [expr { ($count_in + $count_out) % 2 }] $name"
+    puts [format "scan-shift: chain %2d  pins of %s scan_in\[%d\] and scan_out\[%d\], %d head flops, %d inversions" \
+      $port $name $j $j $heads [expr { $count_in + $count_out }]]
   }
 }
 close $table

@@ -1,5 +1,8 @@
 # Slice outline
 
+# The quadrants' scan head registers leave the scan flops first.
+source $::env(PROJECT_ROOT)/flow/xbar_slice/scan_heads.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
