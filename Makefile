@@ -57,15 +57,16 @@ corner_FAST = FF
 corner_TYPICAL = TT
 
 # The top reads the partitions through their views, in place of their own
-# RTL files. Synthesis takes the placed partitions' views, which continuous
-# integration builds, and the floorplan reads the netlist again with the
-# routed partitions' views for every later stage.
+# RTL files. Synthesis, floorplan and placement take the placed partitions'
+# views, so that they can run while the partitions are routed, and the stages
+# from the clock tree on time the routed partitions' views. The placed and
+# routed abstracts both block M1 to M6 over the whole partition and carry the
+# pins of its floorplan, so the tree step first checks that they agree.
 xbar_slice_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level).lib \
   $(abspath $(BUILD))/$(level)/views/$(level).lef)
 xbar_slice_routed_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level)_final.lef \
   $(foreach corner,$(view_corners),$(abspath $(BUILD))/$(level)/views/$(level)_$(corner).lib))
-xbar_slice_synth_args = XBAR_PARTITION_VIEWS=placed
-xbar_slice_floorplan_steps = do-1_synth
+xbar_slice_placed_args = XBAR_PARTITION_VIEWS=placed
 xbar_slice_gds = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/6_final.gds)
 twin_gds = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
 twin_lef = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
@@ -118,7 +119,7 @@ $(1)-final-views: $$(foreach corner,$(view_corners),$$($(1)_dir)/views/$(1)_$$(c
 # runs that share a level may record them at once.
 $$($(1)_dir)/stamps/synth: $$($(1)_rtl) $$($(1)_config) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $$($(1)_rtl); $$($(1)_orfs) $$($(1)_synth_args) $(addprefix print-,$(synth_variables)); } > $$@.inputs.$$$$$$$$ \
+	@{ sha256sum $$($(1)_rtl); $$($(1)_orfs) $$($(1)_placed_args) $(addprefix print-,$(synth_variables)); } > $$@.inputs.$$$$$$$$ \
 	  && mv $$@.inputs.$$$$$$$$ $$@.inputs
 	@sha256sum < $$@.inputs | cmp -s - $$@ || sha256sum < $$@.inputs > $$@
 
@@ -150,30 +151,31 @@ $$($(1)_dir)/stamps/final: $(common_final) $$($(1)_closing_config) $$($(1)_sdc) 
 $$($(1)_dir)/results/1_synth.odb: $$($(1)_dir)/stamps/synth $$($(1)_views)
 	@echo "== $(1): synthesis"
 	rm -f $$($(1)_dir)/results/1_*
-	$$($(1)_orfs) $$($(1)_synth_args) do-yosys-canonicalize do-yosys do-1_synth
+	$$($(1)_orfs) $$($(1)_placed_args) do-yosys-canonicalize do-yosys do-1_synth
 
 # floorplan, macros, taps and grid
-$$($(1)_dir)/results/2_floorplan.odb: $$($(1)_dir)/results/1_synth.odb $$($(1)_dir)/stamps/floorplan $$($(1)_routed_views)
+$$($(1)_dir)/results/2_floorplan.odb: $$($(1)_dir)/results/1_synth.odb $$($(1)_dir)/stamps/floorplan
 	@echo "== $(1): floorplan"
 	rm -f $$($(1)_dir)/results/2_* $$($(1)_dir)/results/3_*
-	$$(if $$($(1)_floorplan_steps),$$($(1)_orfs) $$($(1)_floorplan_steps))
 	cp $$($(1)_sdc) $$($(1)_dir)/results/1_synth.sdc
-	$$($(1)_orfs) do-floorplan
+	$$($(1)_orfs) $$($(1)_placed_args) do-floorplan
 
 # global placement with spares and scan chains
 $$($(1)_dir)/results/3_3_place_gp.odb: $$($(1)_dir)/results/2_floorplan.odb $$($(1)_dir)/stamps/place
 	@echo "== $(1): global placement"
 	rm -f $$($(1)_dir)/results/3_*
-	$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$($(1)_orfs) $$($(1)_placed_args) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # repair and detailed placement
 $$($(1)_dir)/results/3_place.odb: $$($(1)_dir)/results/3_3_place_gp.odb
 	@echo "== $(1): detailed placement"
-	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$($(1)_orfs) $$($(1)_placed_args) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree, then timing repair at both corners
-$$($(1)_dir)/results/4_cts.odb: $$($(1)_dir)/results/3_place.odb $$($(1)_dir)/stamps/cts
+$$($(1)_dir)/results/4_cts.odb: $$($(1)_dir)/results/3_place.odb $$($(1)_dir)/stamps/cts $$($(1)_routed_views)
 	@echo "== $(1): clock tree"
+	$$(foreach level,$$(if $$($(1)_routed_views),$(PARTITIONS)),cmp $(abspath $(BUILD))/$$(level)/views/$$(level).lef \
+	  $(abspath $(BUILD))/$$(level)/views/$$(level)_final.lef || { echo "$$(level): placed and routed abstracts differ"; exit 1; };)
 	rm -f $$($(1)_dir)/results/4_* $$($(1)_dir)/results/5_* $$($(1)_dir)/results/6_*
 	$$($(1)_closing) do-cts
 
@@ -233,7 +235,7 @@ $$($(1)_dir)/views/$(1).lib $$($(1)_dir)/views/$(1).lef &: $$($(1)_dir)/results/
 
 # hold the placed design to the floorplan and scan targets
 $(1)-check: $$($(1)_dir)/results/$(CHECK_STAGE).odb
-	$$($(1)_orfs) XBAR_CHECK_DB=$$< RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	$$($(1)_orfs) $$($(1)_placed_args) XBAR_CHECK_DB=$$< RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
 
 # the same targets on the routed database, where the Vt mix and spares are final

@@ -34,12 +34,12 @@ foreach inst [$block getInsts] {
       lappend connections $pin $net
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set head [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
     [$head findITerm $pin] connect $net
   }
-  $head setDoNotTouch 1
   incr heads
 }
 if { $heads != 40 } {
