@@ -174,8 +174,8 @@ $$($(1)_dir)/results/3_place.odb: $$($(1)_dir)/results/3_3_place_gp.odb
 # clock tree, then timing repair at both corners
 $$($(1)_dir)/results/4_cts.odb: $$($(1)_dir)/results/3_place.odb $$($(1)_dir)/stamps/cts $$($(1)_routed_views)
 	@echo "== $(1): clock tree"
-	$$(foreach level,$$(if $$($(1)_routed_views),$(PARTITIONS)),cmp $(abspath $(BUILD))/$$(level)/views/$$(level).lef \
-	  $(abspath $(BUILD))/$$(level)/views/$$(level)_final.lef || { echo "$$(level): placed and routed abstracts differ"; exit 1; };)
+	$$(foreach level,$$(if $$($(1)_routed_views),$(PARTITIONS)),scripts/compare_abstracts.sh \
+	  $(abspath $(BUILD))/$$(level)/views/$$(level).lef $(abspath $(BUILD))/$$(level)/views/$$(level)_final.lef &&) true
 	rm -f $$($(1)_dir)/results/4_* $$($(1)_dir)/results/5_* $$($(1)_dir)/results/6_*
 	$$($(1)_closing) do-cts
 
@@ -342,7 +342,7 @@ signoff-levels: $(addsuffix -gds,$(LEVELS)) $(addsuffix -final-views,$(PARTITION
 	signoff run signoff/xbar_arbiter.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_arbiter
 	signoff run signoff/xbar_slice.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_slice
 
-signoff-checks: four-state four-state-bad scan-shift scan-shift-bad flat-timing flat-timing-bad \
+signoff-checks: four-state four-state-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
   $(addsuffix -timing,$(LEVELS)) $(addsuffix -final-check,$(LEVELS))
 
 clean:

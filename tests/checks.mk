@@ -1,6 +1,6 @@
 # Scan and four-state checks
 
-.PHONY: four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: four-state four-state-bad scan-shift scan-shift-bad compare-abstracts-bad
 
 # reset simulation of the RTL in four states
 four-state:
@@ -54,3 +54,10 @@ ir-split:
 ir-split-bad:
 	! tclsh scripts/ir_split.tcl tests/cases/ir_split_bad/xbar_slice.json tests/cases/ir_split_bad/xbar_quadrant.json
 	! tclsh scripts/ir_split.tcl tests/cases/ir_split_bad/xbar_slice.json tests/cases/ir_split_bad/xbar_arbiter.json
+
+# The abstract comparison ahead of the top's tree must fail on a placed
+# abstract with a pin moved.
+compare-abstracts-bad: $(xbar_arbiter_dir)/views/xbar_arbiter.lef $(xbar_arbiter_dir)/views/xbar_arbiter_final.lef
+	mkdir -p $(BUILD)/checks
+	sed -f tests/cases/compare_abstracts_bad.sed $< > $(BUILD)/checks/compare_abstracts_bad.lef
+	! scripts/compare_abstracts.sh $(BUILD)/checks/compare_abstracts_bad.lef $(word 2,$^)
