@@ -219,7 +219,7 @@ $$($(1)_dir)/results/6_final.gds: $$($(1)_dir)/results/6_final.odb $$($(1)_gds)
 # to output delay. They stay out of results/, because the stream reads every
 # LEF beside the DEF.
 $$(foreach corner,$(view_corners),$$($(1)_dir)/views/$(1)_$$(corner).lib) $$($(1)_dir)/views/$(1)_final.lef &: \
-  $$($(1)_dir)/results/6_final.odb flow/common/final_views.tcl
+  $$($(1)_dir)/results/6_final.odb flow/common/final_views.tcl flow/common/abstract_outline.tcl
 	@echo "== $(1): routed views"
 	mkdir -p $$($(1)_dir)/views
 	for corner in $(view_corners); do \
@@ -228,7 +228,8 @@ $$(foreach corner,$(view_corners),$$($(1)_dir)/views/$(1)_$$(corner).lib) $$($(1
 	done
 
 # timing and abstract views for the level above
-$$($(1)_dir)/views/$(1).lib $$($(1)_dir)/views/$(1).lef &: $$($(1)_dir)/results/3_place.odb flow/common/abstract.tcl
+$$($(1)_dir)/views/$(1).lib $$($(1)_dir)/views/$(1).lef &: $$($(1)_dir)/results/3_place.odb flow/common/abstract.tcl \
+  flow/common/abstract_outline.tcl
 	@echo "== $(1): views"
 	mkdir -p $$($(1)_dir)/views
 	$$($(1)_orfs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract run

@@ -17,5 +17,6 @@ estimate_parasitics -placement
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(XBAR_VIEWS)/$::env(DESIGN_NAME).lib
-write_abstract_lef -bloat_occupied_layers $::env(XBAR_VIEWS)/$::env(DESIGN_NAME).lef
+source $::env(PROJECT_ROOT)/flow/common/abstract_outline.tcl
+write_partition_abstract $::env(XBAR_VIEWS)/$::env(DESIGN_NAME).lef
 puts "Abstract: $::env(DESIGN_NAME).lib and $::env(DESIGN_NAME).lef from 3_place.odb"

@@ -23,6 +23,7 @@ puts "Views: $::env(DESIGN_NAME)_$corner.lib from 6_final.odb"
 
 # The abstract does not depend on the corner, so one session writes it.
 if { $corner == [lindex $::env(XBAR_VIEW_CORNERS) 0] } {
-  write_abstract_lef -bloat_occupied_layers $::env(XBAR_VIEWS)/$::env(DESIGN_NAME)_final.lef
+  source $::env(PROJECT_ROOT)/flow/common/abstract_outline.tcl
+  write_partition_abstract $::env(XBAR_VIEWS)/$::env(DESIGN_NAME)_final.lef
   puts "Views: $::env(DESIGN_NAME)_final.lef from 6_final.odb"
 }
