@@ -60,6 +60,34 @@ foreach entry $::sram_clock_pins {
   lassign $entry iterm port
   dict lappend sram_pins [list [[$iterm getInst] getName] $port] $iterm
 }
+# Find the core grid's M5 supply straps beside the SRAMs. The SRAM grid's own
+# straps over each SRAM and its halo have no rail vias, so they are left out.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set halo [expr { round(0.6 * [$block getDbUnitsPerMicron]) }]
+set core_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if { [$box isVia] || [[$box getTechLayer] getName] != "M5" || [$box getDY] < [$box getDX] } {
+      continue
+    }
+    set center [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set over_sram 0
+    foreach sram $sram_boxes {
+      if { $center > [$sram xMin] - $halo && $center < [$sram xMax] + $halo } {
+        set over_sram 1
+      }
+    }
+    if { !$over_sram } {
+      lappend core_straps [list $center [$box yMin] [$box yMax]]
+    }
+  }
+}
+
 dict for {key iterms} $sram_pins {
   lassign $key name port
   lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -105,7 +133,22 @@ dict for {key iterms} $sram_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  $buffer setLocation $x $y
+  # Put the buffer under the nearest core VDD strap, because its rail
+  # current draws the worst static drop at a row end beside the SRAM.
+  set strap_x $x
+  set strap_distance ""
+  foreach strap $core_straps {
+    lassign $strap center y_min y_max
+    if { $y < $y_min || $y > $y_max } {
+      continue
+    }
+    if { $strap_distance == "" || abs($center - $x) < $strap_distance } {
+      set strap_x $center
+      set strap_distance [expr { abs($center - $x) }]
+    }
+  }
+  set buffer_x [expr { $strap_x - [$buffer_master getWidth] / 2 }]
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   dict set sram_buffers $name $buffer
 }

@@ -26,9 +26,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if { [llength $sram_masters] > 0 } {
+  # The halo is 0.3 um below and 0.4 um above each SRAM. At 0.5 um pdngen
+  # drops the rail vias of the core straps next to each SRAM end (PDN-0195),
+  # and at 0.3 um above it drops SRAM vias to M6 instead.
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo {0.5 0.3 0.5 0.4}
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
+
+  # strap pair in each SRAM channel that the core straps miss
+  # The SRAM grid's halo takes out the core straps next to each SRAM, so a
+  # channel narrower than the strap pitch can be left without one, and its
+  # rows then draw their current along the rails from the next channel.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_west [[$block getCoreArea] xMin]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      dict set columns [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+  }
+  set edges [lsort -integer [dict keys $columns]]
+  foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+    set channel_west [expr { ([dict get $columns $west] - $core_west) / double($dbu) + 0.5 }]
+    set channel_east [expr { ($east - $core_west) / double($dbu) - 0.5 }]
+    set first [expr { 0.3 + 5.4 * ceil(($channel_west - 0.3) / 5.4) }]
+    if { $first + 0.312 <= $channel_east } {
+      continue
+    }
+    set offset [expr { ($channel_west + $channel_east - 0.312) / 2 }]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset \
+      -number_of_straps 1
+    puts "Grid: strap pair at [format %.3f $offset] um in the SRAM channel without a core strap"
+  }
 }
