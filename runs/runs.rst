@@ -372,3 +372,73 @@ mutant trials.
      - 0
      - not reached: detailed routing ended at its third pass (608 violations) when the machine was shut down
      - 8,980
+   * - route-9 arbiter
+     - a1941e8
+     - xbar_arbiter
+     - signed off from an empty build folder
+     - +30.7 in sign-off
+     - 0
+     - +7.2 in sign-off
+     - 0
+     - 0
+     - 5,446
+   * - route-9 quadrant
+     - a1941e8
+     - xbar_quadrant
+     - signed off from an empty build folder, static drop open
+     - +47.2 in sign-off
+     - 0
+     - +0.5 in sign-off
+     - 0
+     - 0
+     - 7,108
+   * - route-9 quadrant grid trial
+     - a1941e8 with three strap pairs
+     - xbar_quadrant
+     - global route did not converge
+     - +47.5 after the tree
+     - 0
+     - +6.0 after the tree
+     - 110
+     - not run
+     - not read
+   * - route-9 quadrant, SRAM clock buffers under straps only
+     - 1a912c0 with the buffer part of 94783f5
+     - xbar_quadrant
+     - global route, from the main build's placement
+     - +31.1 after repair
+     - 0
+     - +6.5 after repair
+     - 0
+     - not run
+     - not read
+   * - route-9 quadrant, SRAM clock buffers under straps
+     - 1a912c0 with the change of 94783f5 but its halo
+     - xbar_quadrant
+     - global route, from synthesis
+     - +28.6 after repair
+     - 0
+     - +2.3 after repair
+     - 0
+     - not run
+     - not read
+   * - route-9 quadrant, buffers, channel straps and halo
+     - 1a912c0 with the change of 94783f5
+     - xbar_quadrant
+     - global route, from synthesis
+     - +30.8 after repair
+     - 0
+     - +7.2 after repair
+     - 0
+     - not run
+     - not read
+   * - route-9 top
+     - 1e01ccc
+     - xbar_slice
+     - global route, hold repair stopped
+     - -99.7 after setup repair (-290.0 before)
+     - -10,622.9 after setup repair
+     - -70.2 in the hold repair
+     - 0
+     - not run
+     - not read

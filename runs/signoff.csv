@@ -13,7 +13,7 @@ xbar_arbiter,exceptions,6
 xbar_arbiter,hold_slack_ns,0.007201
 xbar_arbiter,max_delays_ns,1
 xbar_arbiter,period_ns,1
-xbar_arbiter,power_mw,16.5457
+xbar_arbiter,power_mw,16.5456
 xbar_arbiter,setup_slack_ns,0.030698
 xbar_arbiter,synth_cells,33578
 xbar_arbiter,timed_endpoints,25306

@@ -25,46 +25,54 @@ the egress strip to the east.
 
 ## Status
 
-The design is not signed off. Every level is synthesized and placed at full
-size, and the bench passes on the RTL. The arbiter is signed off: routed
-clean, with its GDS and views, its whole sign-off run gives SIGNOFF PASS
-(route-4 database, final stage rebuilt at commit ea162c1 with the routed
-hold swaps, which changed two of its cells; run route-7, figures in
-[runs/signoff.csv](runs/signoff.csv)). The quadrant is routed clean and
-streamed, with its views for each corner. Its whole sign-off run (route-7,
-commit ea162c1) passes 26 checks and leaves one open: static drop reads
-0.78% and 0.80% against the partition's 0.5% share. Its hold at the lane
-inputs, which missed by 7.6 ps, now passes by 0.5 ps at TT after a repair on
-the routed database that swaps buffers for hold buffers of the same size and
-pins, or for RVT twins, without touching a wire
-([runs/route-7.rst](runs/route-7.rst)).
+The design is not signed off. Every level was built again from an empty
+build folder in run route-9 ([runs/route-9.rst](runs/route-9.rst)), the
+partitions with the flow of commit a1941e8, and both came out figure for
+figure as in their earlier runs. The arbiter is signed off: routed clean,
+with its GDS and views, its whole sign-off run gives SIGNOFF PASS (26
+checks, figures in [runs/signoff.csv](runs/signoff.csv)). The quadrant is
+routed clean and streamed, with its views for each corner. Its whole
+sign-off run passes 26 checks and leaves one open: static drop reads 0.78%
+on VDD and 0.80% on VSS against the partition's 0.5% share. Its own timing
+check also misses its skew by 1.7 ps (81.7 ps against 80 ps at SS).
 
-The top is not routed in detail. Its global route converges with no
-overflow (route-7) with the schedule registers held in the channels, the
-library's slew limit set on the nets into the partitions, and a repeater in
-every channel on the nets that cross a partition inside the column. With
-the flow of commit a16e24a, the repairs at global route leave setup 76.9 ps
-short at SS (against 194 ps before repair in route-6) and hold met (+1.5 ps
-at FF). With the schedule registers spread over the column (commit
-15c099c), setup after its repair misses by 21.3 ps, but hold misses by up to
-222.6 ps at the partitions' ring inputs, whose ring clock ran on two
-unbalanced branches. Each partition's ring clock pin now has a chain of its
-own (commit 2953ee6, not yet routed). A trial of the top's detailed routing
-left 20,071 violations after the initial route and needed 36 GB
-([runs/route-7.rst](runs/route-7.rst)). The flat timing of the slice, the
-split of the static drop and the top's own sign-off wait for the routed top.
+The flow of commit 94783f5 places each SRAM clock buffer under a core M5
+strap and adds a strap pair in the one SRAM channel that had none. A build
+of the quadrant with it was judged at global route only (no overflow, setup
++30.8 ps at SS, hold +7.2 ps at FF), where OpenROAD's static drop analysis
+reads 0.39% on VDD and 0.44% on VSS. The quadrant of route-9 predates it,
+and the sign-off command has not judged the change.
+
+The top is not routed in detail. Route-9 built it with the scan head
+registers that start each quadrant chain (commit 3399bde) and with its
+synthesis, floorplan and placement on the placed partitions' views, so that
+they run while the partitions are routed (commit c6c7528); every chain of the
+placed top shifts through its head. Its global route converges with no
+overflow, but setup after the repair misses by 99.7 ps at SS (TNS -10.6 ns,
+327 endpoints), worst at the arbiter's request inputs, and the hold repair
+was still at -70.2 ps at the egress registers when the run was stopped. The
+top's registers are clocked up to about 100 ps after the partitions' pins
+inside their branches, and the port budgets count from them
+([runs/route-9.rst](runs/route-9.rst)). The last top that was repaired at
+global route (route-8, flow of commit e546f54) missed setup by 73.2 ps with
+hold met, and its detailed routing was at 608 violations in its third pass
+when its machine was shut down ([runs/route-8.rst](runs/route-8.rst)). The
+flat timing of the slice, the split of the static drop and the top's own
+sign-off wait for the routed top.
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. One has
+been made since: the top's scan head registers (commit 3399bde), for the
+scan input paths that route-8's global route missed by 73.2 ps.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-4, route-7 (ea162c1) |
-| Core clock at SS and FF, at global route | met | quadrant +32.0 / hold +5.4 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow, -76.9 ps at SS and hold +1.5 ps (FF) after repair (a16e24a); -21.3 ps after setup repair, hold -222.6 ps at the ring inputs (15c099c) | route-4 (6622de6), route-7 |
-| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +3.6 ps (SS), +0.5 ps (TT), +1.0 ps (FF) in sign-off, after the routed hold swaps | route-7 (ea162c1) |
-| Detailed routing | no violation | arbiter 0 (route-4); quadrant 0 after eight passes (route-5, 6622de6) | route-4, route-5 |
-| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps | route-4 (`make xbar_arbiter-timing`) |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-9 (a1941e8) |
+| Core clock at SS and FF, at global route | met | quadrant +28.6 / hold +5.5 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow; after repair -99.7 ps at SS, hold repair stopped at -70.2 ps (route-9), or -73.2 ps with hold +0.7 ps at FF (route-8) | route-9 (a1941e8, 1e01ccc), route-8 (e546f54) |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +0.5 ps in sign-off, after the routed hold swaps | route-9 (a1941e8) |
+| Detailed routing | no violation | arbiter 0; quadrant 0 after eight passes; top not run to the end (route-8 stopped at 608 in its third pass) | route-9 (a1941e8), route-8 |
+| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 81.7 ps (open), 259.9 to 341.6 ps | route-9 (`make LEVEL-timing`) |
 | Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-4 sign-off of the arbiter, and mutants-3 |
 | First beat at egress after slot start | at most 6 cycles | 5 cycles | route-4 sign-off of the arbiter |
 | Grant after an unopposed request | at most 24 cycles | 17 cycles | route-4 sign-off of the arbiter |
@@ -73,13 +81,13 @@ RTL change needs a reason from a report, a review or a failing test.
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.94% / 52.28%, outlines fixed in the configuration | route-4 |
 | Partition outline | 2:3, west and east long | 119.34 x 179.01 um, 81.00 x 121.50 um | route-4 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2, 68fe8cd |
-| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-4 (`make LEVEL-final-check`), route-7 |
-| Spares per level | at least 2%, every point within 20 um | quadrant 2.61%, arbiter 2.56% routed, top 12.8%; 17.3, 9.9, 16.5 um | route-4, trial-place-2 |
-| Scan chains | one domain, about 1,000 flops each | 927, 871 and 962 flops at most | route-4, trial-place-2 |
-| Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed arbiter | route-4 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-7 (ea162c1) |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-4, route-7 (ea162c1) |
-| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-7 (ea162c1) |
+| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-9 (`make LEVEL-final-check`) |
+| Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56% routed, top 12.8% placed; 17.3, 9.9, 16.5 um | route-9, trial-place-2 |
+| Scan chains | one domain, about 1,000 flops each | 927, 871 and 965 flops at most; every chain of the three placed levels shifts | route-9 (`make scan-shift`) |
+| Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed partitions | route-9 |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-9 (a1941e8) |
+| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-9 (a1941e8) |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-9 (a1941e8) |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
@@ -98,8 +106,10 @@ and `LEVEL-check`. The final stage swaps the cells of paths under the setup
 margin for their SLVT twins on the routed database and records the swaps in
 `vt_eco.tsv`. Its final report reads the constraints again, so that the
 port budgets count from the mean clock arrival of the routed tree, as in
-sign-off. The top is synthesized against the placed partitions' views and
-placed and routed against their routed views, with its own clock trunk. A stage reruns when the content of its inputs
+sign-off. The top is synthesized, floorplanned and placed against the placed
+partitions' views, and timed from its tree on against their routed views,
+with its own clock trunk. Its tree step first checks that each partition's
+placed and routed abstracts agree. A stage reruns when the content of its inputs
 changes. `NUM_CORES` sets the threads of each run (4 by default).
 
 `make -k signoff` rebuilds every level to GDS, runs the sign-off command on
@@ -122,6 +132,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `make LEVEL-check`, `make LEVEL-final-check` | utilization, aspect, keep-outs, pin sides, macro orientation, chains, spares, routing layers and SLVT share, on the placed and on the routed database | `tests/cases/check_floorplan_bad_xbar_quadrant.tcl` |
 | flow checks in every stage | no constraint matching nothing, no unconstrained endpoint, legal macros, connected supplies | `tests/cases/flow_checks_bad.tcl` |
 | `make LEVEL-timing`, `make flat-timing` | setup at SS and hold at SS and FF from each routed netlist and its parasitics, every loaded net annotated, clock skew at most 80 ps in a level and 100 ps flat, insertion delay at most 400 ps | `tests/cases/flat_timing_bad_xbar_arbiter.sdc` |
+| `scripts/compare_abstracts.sh`, in the top's tree step | each partition's placed and routed abstracts have the same outline, pins and routing obstructions | `tests/cases/compare_abstracts_bad.sed` (`make compare-abstracts-bad`) |
 | `make ir-split` | the top's static drop plus the worst partition's within the 3% rail limit, from the sign-off reports | `tests/cases/ir_split_bad/` (`make ir-split-bad`) |
 
 `make flat-timing` and `make ir-split` need the routed top, which does not
