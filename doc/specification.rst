@@ -1104,6 +1104,14 @@ bump array, with a VDD and a VSS bump at most 50 um apart and one bump over
 each SRAM field. Each bump is given to sign-off as source points along the M9
 straps under its pad.
 
+In a quadrant, each SRAM has M5 straps of its own at a 1.08 um pitch over
+its area and a halo (0.5 um at the sides, 0.3 um below and 0.4 um above),
+and the core straps stop at that halo. An SRAM channel that the 5.4 um strap
+pitch misses gets a strap pair of its own, and each SRAM's clock buffer
+stands under a core VDD strap. A clock buffer left at the row end beside its
+SRAM drew its current along up to 4 um of rail and read 0.80% of drop
+(route-9).
+
 A partition's drop adds to the top's drop at its supply pins, so the 3% per
 rail is split between the levels.
 
