@@ -13,15 +13,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Replace each flop by a new instance of the same name, because odb swaps
-# masters only between cells with the same pins.
-set swapped 0
-foreach entry $flops {
-  lassign $entry inst suffix
-  set master [$db findMaster ${scan_cell}_$suffix]
-  if { $master == "NULL" } {
-    utl::error FLW 701 "No master ${scan_cell}_$suffix for [$inst getName]."
-  }
+# Replace an instance by a new one of the same name on another master, with
+# the same signal connections, because odb swaps masters only between cells
+# with the same pins.
+proc replace_master { inst master } {
+  set block [$inst getBlock]
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -30,11 +26,24 @@ foreach entry $flops {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
-  set scan_inst [odb::dbInst_create $block $master $name]
+  set replacement [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
-    [$scan_inst findITerm $pin] connect $net
+    [$replacement findITerm $pin] connect $net
   }
+  return $replacement
+}
+
+# swap each flop
+set swapped 0
+foreach entry $flops {
+  lassign $entry inst suffix
+  set master [$db findMaster ${scan_cell}_$suffix]
+  if { $master == "NULL" } {
+    utl::error FLW 701 "No master ${scan_cell}_$suffix for [$inst getName]."
+  }
+  replace_master $inst $master
   incr swapped
 }
 puts "Scan replacement: $swapped flops swapped to $scan_cell"

@@ -5,7 +5,8 @@
 # south scan pin to the partition pin. The scan replacement has swapped it for
 # a scan flop like every other; it goes back to the plain flop of the same
 # drive and Vt here, before the stitcher collects the scan flops for the
-# top's own chains, so that its D input stays on the scan pin.
+# top's own chains, so that its D input stays on the scan pin. The scan
+# replacement's replace_master does the swap.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,24 +23,12 @@ foreach inst [$block getInsts] {
   if { $master == "NULL" } {
     utl::error FLW 742 "No master DFFHQNx${drive}_$suffix for [$inst getName]."
   }
-  set name [$inst getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      set pin [[$iterm getMTerm] getName]
-      if { $pin == "SI" || $pin == "SE" } {
-        utl::error FLW 743 "Scan head $name has its $pin connected before stitching."
-      }
-      lappend connections $pin $net
+  foreach pin {SI SE} {
+    if { [[$inst findITerm $pin] getNet] != "NULL" } {
+      utl::error FLW 743 "Scan head [$inst getName] has its $pin connected before stitching."
     }
   }
-  $inst setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  set head [odb::dbInst_create $block $master $name]
-  foreach {pin net} $connections {
-    [$head findITerm $pin] connect $net
-  }
+  replace_master $inst $master
   incr heads
 }
 if { $heads != 40 } {
