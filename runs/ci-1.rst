@@ -82,3 +82,9 @@ passed in 17 min 21 s.
 ci-18, on commit e546f54 (the top's ring stage on a chain of its own and
 every held net released before the repairs), passed in 18 min 54 s on a
 clean clone with an empty HOME, while the top was being routed globally.
+
+ci-19, on commit 94783f5 (partitions reading only their own RTL, the top's
+scan heads, its placement on the placed views, whole-die abstracts, and the
+quadrant's SRAM clock buffers under straps with a strap pair in its
+strapless channel), passed in 17 min 52 s on a clean clone with an empty
+HOME, while the top was being routed globally.

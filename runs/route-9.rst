@@ -128,9 +128,9 @@ global route converged with no overflow (27.0% usage). Its design repair
 inserted 971 buffers on 629 nets, and the setup repair took the worst slack
 from -290.0 ps (608 endpoints, TNS -16.9 ns) to -99.7 ps (327 endpoints, TNS
 -10.6 ns), worst at the arbiter's request inputs. The hold repair after it
-started from -97.8 ps (TNS -13.2 ns), worst at the egress registers, and was
-still at -70.2 ps when the run was stopped, so the top of this run is not
-repaired at global route.
+started from -97.8 ps (TNS -13.2 ns), worst at the egress registers. After
+480 iterations and 1,046 hold buffers it was still at -70.2 ps (TNS -6.0 ns)
+and was stopped, so the top of this run is not repaired at global route.
 
 The tree pads each partition's tap and each strip branch so that the mean
 clock arrival of the registers on every branch meets the partitions' pins
