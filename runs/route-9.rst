@@ -151,6 +151,14 @@ quadrants' outputs:
     906.6 ^ g_output[12].u_egress_merge.take_lower$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
    1556.6 ^ input external delay
 
+Timed after the tree with placement parasitics and the late derate, the
+top's core_clk registers arrive at 885 to 1,050 ps (6,500 registers on the
+strips' west and east trees, mean 913 ps), and the latest are the egress
+registers and spare flops of the east branches beside rows 2 and 3
+(``g_output[29].u_egress_merge.egress_sop`` at 1,049 ps), where the hold
+repair stalled. The spread inside the strips' trees, not the branch means,
+is what the port budgets and the paths from the quadrants see.
+
 The 40 scan head registers are placed in the channels beside the column,
 between the south scan pins and the partitions' scan pins, and the tree
 builder hung them on the strips' register trees (18 on branch 3, 9 on each
