@@ -136,8 +136,9 @@ The project's own checks cover what the sign-off command does not measure:
 | `make ir-split` | the top's static drop plus the worst partition's within the 3% rail limit, from the sign-off reports | `tests/cases/ir_split_bad/` (`make ir-split-bad`) |
 
 `make flat-timing` and `make ir-split` need the routed top, which does not
-exist yet, so the timing check has run on one level at a time and the IR
-split not at all. `make bumps` writes the slice's supply sources for its
+exist yet, so the timing check has run on each partition alone (in
+route-9 the arbiter passes and the quadrant misses its skew by 1.7 ps) and
+the IR split not at all. `make bumps` writes the slice's supply sources for its
 sign-off (`signoff/xbar_slice.bumps.toml`, a generated file) from the top's
 floorplan.
 
