@@ -88,3 +88,6 @@ scan heads, its placement on the placed views, whole-die abstracts, and the
 quadrant's SRAM clock buffers under straps with a strap pair in its
 strapless channel), passed in 17 min 52 s on a clean clone with an empty
 HOME, while the top was being routed globally.
+ci-20, on commit 91eae3e (the master swap shared between the scan
+replacement and the scan heads), passed in 17 min 16 s on a clean clone with
+an empty HOME. The commits after it change records and the README only.
