@@ -161,13 +161,13 @@ is what the port budgets and the paths from the quadrants see.
 
 The 40 scan head registers are placed in the channels beside the column,
 between the south scan pins and the partitions' scan pins, and the tree
-builder hung them on the strips' register trees (18 on branch 3, 9 on each
-of branches 1 and 2, and the 4 ring heads on the ring stage's chain). That
-widens those trees into the channels, which may add the deeper leaves.
-Whether the heads alone explain the later arrivals against route-8 was not
-checked, because route-8's database went with its machine. The next run
-should clock the heads apart from the strips' trees and compare the spread
-of register arrivals on each branch with and without them.
+builder hung them on the west strip's register trees (18 on branch 3, 9 on
+each of branches 1 and 2, and the 4 ring heads on the ring stage's chain).
+They do not explain the latest arrivals, which lie on the east trees, where
+no head hangs. Route-8's database went with its machine, so its arrivals
+could not be compared. The next run should measure the spread of register
+arrivals on each strip tree after the tree step and hold it to the
+partitions' pins, not only each branch's mean.
 
 Not done
 ========
