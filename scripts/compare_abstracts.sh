@@ -23,8 +23,8 @@ strip_implants() {
 }
 
 echo "compare-abstracts: $1 against $2"
-if ! diff <(strip_implants "$1") <(strip_implants "$2") > /dev/null; then
-  diff <(strip_implants "$1") <(strip_implants "$2") | head -n 10
+if ! differences=$(diff <(strip_implants "$1") <(strip_implants "$2")); then
+  head -n 10 <<< "$differences"
   echo "compare-abstracts: the abstracts differ, so the top must be floorplanned again"
   exit 1
 fi

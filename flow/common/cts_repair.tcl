@@ -63,10 +63,8 @@ foreach entry $::sram_clock_pins {
 # Find the core grid's M5 supply straps beside the SRAMs. The SRAM grid's own
 # straps over each SRAM and its halo have no rail vias, so they are left out.
 set sram_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend sram_boxes [$inst getBBox]
-  }
+foreach key [dict keys $sram_pins] {
+  lappend sram_boxes [[$block findInst [lindex $key 0]] getBBox]
 }
 set halo [expr { round(0.6 * [$block getDbUnitsPerMicron]) }]
 set core_straps {}
