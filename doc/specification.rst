@@ -1060,17 +1060,28 @@ top's flat timing checks each hop.
 Clocking
 ========
 
-Both clocks enter at the south edge. The top builds a trunk up the column with
-a tap in each channel to each partition's clock pin, which sits at the middle of
-the partition's south edge. The arbiter's tap sits in the 10 um strip below it.
-The taps are balanced to the insertion delay that each partition's timing view
-gives. The top's registers hang on branches in the strips, one in each strip
-at every trunk node, because a partition leaves no horizontal layer for a
-clock net to cross it. The ring clock reaches each partition's pin through a chain and a tap of its
-own, with the stage count of the core clock's chains, and feeds the top's own
-ring registers through a branch in each strip, at the height of the channel
-above the arbiter. The SRAM clock pins join the
-register tree of their partition.
+Both clocks enter at the south edge. The top builds a spine of buffers up the
+west strip from the ``core_clk`` port, with a node in each channel or strip
+below a partition, where that partition's clock pin sits at the middle of its
+south edge. The arbiter's node lies in the 10 um strip below it. At each node a
+node buffer drives a tap buffer beside the partition's clock pin and a feeder
+in each strip, because a partition leaves no horizontal layer for a clock net
+to cross it. The strips are cut into bands 45 um tall, and the column's
+channels and strips form one band each. The registers of a band hang on one
+branch buffer at their centre and its clock gates on another, driven by the
+feeder of the nearest node on their side. The tree builder builds the branches
+below these buffers.
+
+After the tree, the taps and branches are padded with clock buffers until the
+mean arrival of every branch's registers matches that of every partition's
+registers, taken as the arrival at the partition's pin plus the insertion
+delay that its timing view gives. The delay that all taps and branches of a
+node need is put in front of its node buffer, so that a partition and the top
+registers beside it share that part of the tree and the timer removes its
+variation from the paths between them. The ring clock reaches each partition's
+pin through a chain and a tap of its own, with the stage count of the longest,
+and feeds the top's own ring registers through a chain of its own. The SRAM
+clock pins join the register tree of their partition.
 
 The tree of ``core_clk`` must reach every register of a level within 80 ps
 of skew at SS, and every register of the slice, read flat, within 100 ps, with

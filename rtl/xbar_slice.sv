@@ -64,8 +64,6 @@ module xbar_slice
 
   // core reset pipeline
   logic                         core_reset_pipe;
-  logic                         ingress_reset_n;
-  logic                         egress_reset_n;
   logic                         schedule_reset_n;
 
   // ingress lines
@@ -129,20 +127,25 @@ module xbar_slice
     core_reset_pipe <= core_rst_n;
   end
 
-  // Give each strip its own second reset stage, so that every copy drives only local
-  // flops. The copies load the same value and carry keep to stop synthesis merging them.
+  // The schedule pipelines, each ingress lane and each egress merge register the
+  // core reset once more, so that every copy drives only the flops beside it. The
+  // copies load the same value and carry keep to stop synthesis merging them.
   (* keep *) always_ff @(posedge core_clk) begin
-    ingress_reset_n <= core_reset_pipe;
-    egress_reset_n <= core_reset_pipe;
     schedule_reset_n <= core_reset_pipe;
   end
 
   // The line registers of inputs 0 to 15 are placed at mid-column, because those lanes
   // reach both row 1 and row 4. Inputs 16 to 31 place theirs in front of rows 2 and 3.
   for (genvar i = 0; i < PORTS; i++) begin : g_input
+    logic lane_reset_n;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      lane_reset_n <= core_reset_pipe;
+    end
+
     xbar_ingress_lane u_ingress_lane (
       .core_clk      (core_clk),
-      .reset_n       (ingress_reset_n),
+      .reset_n       (lane_reset_n),
       .scan_en       (scan_en),
       .ingress_valid (ingress_valid[i]),
       .ingress_sop   (ingress_sop[i]),
@@ -181,9 +184,15 @@ module xbar_slice
 
   // egress merges
   for (genvar o = 0; o < PORTS; o++) begin : g_output
+    logic merge_reset_n;
+
+    (* keep *) always_ff @(posedge core_clk) begin
+      merge_reset_n <= core_reset_pipe;
+    end
+
     xbar_egress_merge u_egress_merge (
       .core_clk     (core_clk),
-      .reset_n      (egress_reset_n),
+      .reset_n      (merge_reset_n),
       .scan_en      (scan_en),
       .select_load  (merge_load[o / QUADRANT_PORTS]),
       .select_lower (merge_lower[o]),

@@ -5,18 +5,17 @@ source $::env(PROJECT_ROOT)/flow/common/cts_prepare.tcl
 # The stock tree builder spread one tree over the whole 900 um column, put the
 # partitions on a macro tree of their own and padded the register tree to
 # their insertion delay, which gave 1.3 ns of insertion and 600 ps of skew.
-# The slice builds its own trunk instead. Each partition's clock pin sits in
-# the channel or strip below it, which holds one trunk node. A chain of the
-# same number of buffers runs from the clock port to every node up the west
-# strip. A node drives a tap buffer beside the partition pin and the root of
-# a register branch, which takes the top's own registers nearest the node.
-# The tree builder then builds only the register branches, and the step after
-# it pads taps and branches to equal arrival.
+# The slice builds its own trunk instead. A spine of buffers runs from the
+# clock port up the west strip, with a node in each channel or strip below a
+# partition, where that partition's clock pin sits. A node buffer drives a tap
+# buffer beside the partition pin and a feeder in each strip. Because every
+# node hangs on one spine, the paths between a partition and the top's
+# registers beside it share the spine up to their node, and the timer removes
+# the variation on that shared part.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strips $::env(XBAR_STRIPS)
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set trunk_x [expr { [$core xMin] + round(([dict get $strips west] - 5.0) * $dbu) }]
 set trunk_spacing [expr { 90 * $dbu }]
 
@@ -70,10 +69,9 @@ set clock_net [$clock_port getNet]
 lassign [box_center [$clock_port getBBox]] port_x port_y
 set root_y [expr { [$core yMin] + 2 * $dbu }]
 
-# The east branches start in the middle of the east strip.
+# The east feeders stand in the middle of the east strip.
 source $::env(PROJECT_ROOT)/flow/xbar_slice/column.tcl
 lassign [slice_column_edges $block] column_left column_right
-set column_middle [expr { ($trunk_x + $column_right) / 2 }]
 set east_x [expr { ($column_right + [$core xMax]) / 2 }]
 
 # one node below each partition, at the middle of its channel or strip
@@ -90,63 +88,107 @@ foreach inst [$block getInsts] {
 }
 set nodes [lsort -integer -index 3 $nodes]
 
-# every chain gets the stage count of the longest
-set longest 0
-foreach node $nodes {
-  set length [expr { abs($trunk_x - $port_x) + abs([lindex $node 3] - $root_y) }]
-  set longest [expr { max($longest, $length) }]
-}
-set stages [expr { max(1, int(ceil(double($longest) / $trunk_spacing))) }]
-
-# root buffer at the port, then one chain to each node
-set root_net [trunk_buffer clktrunk_root $port_x $root_y $clock_net]
+# Run the spine from the root buffer at the port to each node in turn, with a
+# buffer at least every trunk spacing and one at each node.
+set spine_net [trunk_buffer clktrunk_root $port_x $root_y $clock_net]
+set spine_x $port_x
+set spine_y $root_y
+set spine_count 0
 set ::slice_trunk_nodes {}
 set index 0
 foreach node $nodes {
   lassign $node name pin pin_x node_y
-  set net [trunk_chain clktrunk_$index $stages $root_net $port_x $root_y $trunk_x $node_y]
-  set tap_net [trunk_buffer clktap_$index $pin_x $node_y $net]
+  set length [expr { abs($trunk_x - $spine_x) + abs($node_y - $spine_y) }]
+  set stages [expr { max(1, int(ceil(double($length) / $trunk_spacing))) }]
+  set spine_net [trunk_chain clktrunk_$index $stages $spine_net $spine_x $spine_y $trunk_x $node_y]
+  set spine_x $trunk_x
+  set spine_y $node_y
+  incr spine_count $stages
+  set node_net [trunk_buffer clknode_$index [expr { $trunk_x + 1 * $dbu }] $node_y $spine_net]
+  set tap_net [trunk_buffer clktap_$index $pin_x $node_y $node_net]
   $pin connect $tap_net
-  set west_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $net]
-  set east_net [trunk_buffer clkbranch_east_$index $east_x $node_y $net]
-  lappend ::slice_trunk_nodes [list $name $node_y [$tap_net getName] \
-    [list [$west_net getName] [$east_net getName]]]
+  set west_net [trunk_buffer clkbranch_$index [expr { $trunk_x + 2 * $dbu }] $node_y $node_net]
+  set east_net [trunk_buffer clkbranch_east_$index $east_x $node_y $node_net]
+  lappend ::slice_trunk_nodes [list $name $node_y [$tap_net getName] [list [$west_net getName] [$east_net getName]] \
+    [$node_net getName]]
   incr index
 }
 
-# Move each register and clock gate to the branch of the nearest node on its
-# own side of the column. A leaf that took sinks from both strips ran its
-# clock net across a partition, where no horizontal layer is free.
-set moved 0
+# Hang each register and clock gate on a branch of its own band. The strips
+# are cut into bands of band height, and the column's free rows form one band
+# each. A band takes the feeder of the nearest node on its side, and its
+# registers and its clock gates get separate branches, so that the step after
+# the tree can clock the gated registers with the others. One branch per
+# node and strip spread its registers over 150 ps, since the tree builder
+# put the buffers for far sinks in the channel and ran their leaf nets up to
+# 120 um.
+set band_height [expr { 45 * $dbu }]
+set column_bands [slice_column_bands $block]
+set bands {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if { [string match clktrunk_* [$inst getName]] } {
     continue
   }
   lassign [box_center [$inst getBBox]] x y
-  set side [expr { $x < $column_middle ? 0 : 1 }]
-  set best ""
-  foreach node $::slice_trunk_nodes {
-    set distance [expr { abs($y - [lindex $node 1]) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best [lindex $node 3 $side]
-      set best_distance $distance
+  if { $x < $column_left } {
+    set side 0
+    set band west_[expr { ($y - [$core yMin]) / $band_height }]
+  } elseif { $x > $column_right } {
+    set side 1
+    set band east_[expr { ($y - [$core yMin]) / $band_height }]
+  } else {
+    set side 0
+    set band column_0
+    foreach free $column_bands {
+      if { $y >= [lindex $free 0] && $y <= [lindex $free 1] } {
+        set band column_[lsearch -exact $column_bands $free]
+      }
     }
   }
-  $iterm connect [$block findNet $best]
-  incr moved
+  set kind [expr { [string match ICG* [[$inst getMaster] getName]] ? "gates" : "regs" }]
+  dict lappend bands ${band}_$kind [list $iterm $x $y $side]
 }
 
-# drop a branch that took no sink
+# Put each band's branch buffer at the centre of its sinks, driven by the
+# feeder of the node nearest to it.
+set node_branches [lrepeat [llength $::slice_trunk_nodes] {}]
+dict for {band sinks} $bands {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink iterm x y side
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set center_x [expr { $sum_x / [llength $sinks] }]
+  set center_y [expr { $sum_y / [llength $sinks] }]
+  set best ""
+  set position 0
+  foreach node $::slice_trunk_nodes {
+    set distance [expr { abs($center_y - [lindex $node 1]) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $position
+      set best_distance $distance
+    }
+    incr position
+  }
+  set feeder [$block findNet [lindex $::slice_trunk_nodes $best 3 $side]]
+  set branch_net [trunk_buffer clkband_$band $center_x $center_y $feeder]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $branch_net
+  }
+  lset node_branches $best [concat [lindex $node_branches $best] [list [$branch_net getName]]]
+}
+
+# drop a feeder that drives no band
 set kept {}
-set branch_count 0
-foreach node $::slice_trunk_nodes {
-  set branches {}
-  foreach branch_net [lindex $node 3] {
-    set net [$block findNet $branch_net]
+set feeder_count 0
+foreach node $::slice_trunk_nodes branches $node_branches {
+  foreach feeder_name [lindex $node 3] {
+    set net [$block findNet $feeder_name]
     if { [llength [$net getITerms]] > 1 } {
-      lappend branches $branch_net
-      incr branch_count
+      incr feeder_count
     } else {
       odb::dbInst_destroy [[$net getFirstOutput] getInst]
       odb::dbNet_destroy $net
@@ -155,10 +197,10 @@ foreach node $::slice_trunk_nodes {
   lappend kept [lreplace $node 3 3 $branches]
 }
 set ::slice_trunk_nodes $kept
-puts "Clock tree: trunk of [llength $nodes] chains of $stages buffers, $moved sinks on $branch_count branches"
+puts "Clock tree: spine of $spine_count buffers to [llength $nodes] nodes, $feeder_count feeders, [dict size $bands] band branches"
 
-# The tree builder builds the register branches, the clock gates' outputs
-# and the ring clock, and leaves the trunk and taps as they are.
+# The tree builder builds the band branches and the clock gates' outputs,
+# and leaves the spine, taps and feeders as they are.
 set clock_nets {}
 foreach node $::slice_trunk_nodes {
   lappend clock_nets {*}[lindex $node 3]
@@ -182,13 +224,19 @@ foreach iterm [$ring_net getITerms] {
   }
 }
 
-# Each partition's ring clock pin gets a chain and tap of its own, with the
-# stage count of the core clock's chains, one strip track further west. On
+# Each partition's ring clock pin gets a chain and tap of its own, all with
+# the stage count of the longest, one strip track further west. On
 # the two branches, the partition pins up to 700 um away saw 1.8 ns of slew,
 # and neighbouring quadrants were clocked 360 ps apart at FF.
 lassign [box_center [[$block findBTerm ring_clk] getBBox]] ring_port_x ring_port_y
 set ring_root [trunk_buffer clkring_root $ring_port_x $root_y $ring_net]
 set ring_trunk_x [expr { $trunk_x - 3 * $dbu }]
+set longest 0
+foreach node $nodes {
+  set length [expr { abs($ring_trunk_x - $ring_port_x) + abs([lindex $node 3] - $root_y) }]
+  set longest [expr { max($longest, $length) }]
+}
+set stages [expr { max(1, int(ceil(double($longest) / $trunk_spacing))) }]
 set index 0
 foreach node $nodes {
   lassign $node name pin pin_x node_y

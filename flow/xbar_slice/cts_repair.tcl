@@ -97,25 +97,28 @@ proc pad_buffer { inst count } {
 # pin and view insertion, and the top's registers are clocked together. The
 # second round corrects what the estimate of a buffer's delay missed.
 set ::slice_pad_count 0
-set stage_delay 20.0
+set stage_delay 21.0
 for { set round 1 } { $round <= 2 } { incr round } {
   estimate_parasitics -placement
   set arrivals {}
   foreach node $::slice_trunk_nodes {
-    lassign $node name node_y tap_net branch_nets
+    lassign $node name node_y tap_net branch_nets node_net
     set inst [$block findInst $name]
     set partition [mean_clock_arrival [get_pins -filter "direction == input" $name/*]]
     if { $partition == "" } {
       utl::error FLW 772 "No timed input of $name on core_clk."
     }
-    set partition [expr { $partition + [view_insertion [[$inst getMaster] getName]] }]
+    # The capture arrivals carry the early derate, and the view's insertion
+    # takes it too, so that both sides compare at the same derate.
+    set partition [expr { $partition + 0.95 * [view_insertion [[$inst getMaster] getName]] }]
     set tops {}
     foreach branch_net $branch_nets {
-      set registers {}
+      # Spare flops have only their scan input timed, so it counts too.
+      set pins {}
       foreach register [branch_registers [$block findNet $branch_net]] {
-        lappend registers {*}[get_pins -quiet $register/D]
+        lappend pins {*}[get_pins -quiet $register/D] {*}[get_pins -quiet $register/SI]
       }
-      lappend tops [mean_clock_arrival $registers]
+      lappend tops [mean_clock_arrival $pins]
     }
     lappend arrivals [list $name $partition $tops]
   }
@@ -127,28 +130,44 @@ for { set round 1 } { $round <= 2 } { incr round } {
       set target [expr { max($target, $top == "" ? 0.0 : $top) }]
     }
   }
+  # The delay that a node's tap and branches all need goes in front of its
+  # node buffer, so that a partition and the top's registers beside it share
+  # it, and the timer removes its variation from the paths between them.
   set added 0
   foreach arrival $arrivals node $::slice_trunk_nodes {
     lassign $arrival name partition tops
-    lassign $node name node_y tap_net branch_nets
-    set tap [expr { int(($target - $partition) / $stage_delay) }]
-    if { $tap > 0 } {
-      pad_buffer [[[$block findNet $tap_net] getFirstOutput] getInst] $tap
-    }
-    set report [format "Clock tree: round %d, %s at %.1f ps with its insertion, target %.1f, %d pads" \
-      $round $name $partition $target $tap]
-    incr added $tap
-    foreach top $tops branch_net $branch_nets {
-      set side [expr { [string match clkbranch_east_* $branch_net] ? "east" : "west" }]
-      set branch [expr { $top == "" ? 0 : int(($target - $top) / $stage_delay) }]
-      append report [format ", %s branch at %s ps, %d pads" $side \
-        [expr { $top == "" ? "none" : [format %.1f $top] }] $branch]
-      if { $branch > 0 } {
-        pad_buffer [[[$block findNet $branch_net] getFirstOutput] getInst] $branch
+    lassign $node name node_y tap_net branch_nets node_net
+    set tap [expr { round(($target - $partition) / $stage_delay) }]
+    set branches {}
+    set timed {}
+    foreach top $tops {
+      if { $top == "" } {
+        lappend branches ""
+      } else {
+        lappend branches [expr { round(($target - $top) / $stage_delay) }]
+        lappend timed $top
       }
-      incr added $branch
     }
-    puts $report
+    set shared [tcl::mathfunc::min $tap {*}[lsearch -all -inline -not -exact $branches ""]]
+    set shared [expr { max(0, $shared) }]
+    if { $shared > 0 } {
+      pad_buffer [[[$block findNet $node_net] getFirstOutput] getInst] $shared
+    }
+    if { $tap - $shared > 0 } {
+      pad_buffer [[[$block findNet $tap_net] getFirstOutput] getInst] [expr { $tap - $shared }]
+    }
+    set padded 0
+    foreach branch $branches branch_net $branch_nets {
+      if { $branch != "" && $branch - $shared > 0 } {
+        pad_buffer [[[$block findNet $branch_net] getFirstOutput] getInst] [expr { $branch - $shared }]
+        incr padded [expr { $branch - $shared }]
+      }
+    }
+    incr added [expr { max(0, $tap) + $padded }]
+    set span [expr { [llength $timed] > 0 ? [format "%.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed]] : "none" }]
+    puts [format "Clock tree: round %d, %s at %.1f ps with its insertion, target %.1f, %d shared pads, %d tap pads, %d branches at %s, %d branch pads" \
+      $round $name $partition $target $shared [expr { $tap - $shared }] [llength $branch_nets] $span $padded]
   }
   if { $added == 0 } {
     break
