@@ -15,11 +15,11 @@ set_wire_rc -clock -layer M5
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM Liberty is typical only, so its arcs carry a wider derate.
+# The SRAM Liberty is typical only, so its delays carry a wider derate. Its
+# setup and hold checks keep their library values, as in the constraints,
+# because a derated check hid a hold miss at the SRAM write data.
 set sram_cells [get_lib_cells -quiet */fakeregfile_*]
 if { [llength $sram_cells] > 0 } {
   set_timing_derate -cell_delay -early 0.90 $sram_cells
   set_timing_derate -cell_delay -late 1.10 $sram_cells
-  set_timing_derate -cell_check -early 0.90 $sram_cells
-  set_timing_derate -cell_check -late 1.10 $sram_cells
 }
