@@ -91,3 +91,8 @@ HOME, while the top was being routed globally.
 ci-20, on commit 91eae3e (the master swap shared between the scan
 replacement and the scan heads), passed in 17 min 16 s on a clean clone with
 an empty HOME. The commits after it change records and the README only.
+
+ci-21, on commit d28b62e (the top's clock spine with band branches, a reset
+register for each ingress lane and egress merge, and the SRAM's timing checks
+at their library values in the flow), passed in 14 min 26 s on a clean clone
+with an empty HOME, while the top was being routed globally.

@@ -442,3 +442,63 @@ mutant trials.
      - 0
      - not run
      - not read
+   * - route-10 arbiter
+     - 52c0d82
+     - xbar_arbiter
+     - signed off
+     - +30.7 in sign-off
+     - 0
+     - +7.2 in sign-off
+     - 0
+     - 0
+     - 5,446
+   * - route-10 quadrant
+     - 52c0d82
+     - xbar_quadrant
+     - routed and streamed, hold open in sign-off
+     - +52.7 in sign-off
+     - 0
+     - -2.6 in sign-off
+     - 0
+     - 0
+     - 7,111
+   * - route-10 quadrant, SRAM checks at library values
+     - d28b62e
+     - xbar_quadrant
+     - global route, from the floorplan
+     - +34.4 after repair
+     - 0
+     - +10.0 after repair
+     - 0
+     - not run
+     - not read
+   * - route-10 top clock trial
+     - 1e01ccc with the tree of 6df2db0
+     - xbar_slice
+     - tree, from route-9's placement
+     - -92.9 after the tree
+     - -477.3 after the tree
+     - -42.4 after the tree's hold repair
+     - not run
+     - not run
+     - not read
+   * - route-10 top trial
+     - 6df2db0
+     - xbar_slice
+     - global route, from synthesis, with route-9's partition views
+     - -14.3 after repair (-92.2 before)
+     - -154.5 after repair
+     - -13.6
+     - 0
+     - 10,419 at 70% of the first pass, stopped
+     - not read
+   * - route-10 top
+     - 6df2db0
+     - xbar_slice
+     - global route
+     - -14.3 after repair
+     - -154.5 after repair
+     - -5.4
+     - 0
+     - not run
+     - not read

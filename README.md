@@ -25,69 +25,63 @@ the egress strip to the east.
 
 ## Status
 
-The design is not signed off. Every level was built again from an empty
-build folder in run route-9 ([runs/route-9.rst](runs/route-9.rst)), the
-partitions with the flow of commit a1941e8, and both came out figure for
-figure as in their earlier runs. The arbiter is signed off: routed clean,
-with its GDS and views, its whole sign-off run gives SIGNOFF PASS (26
-checks, figures in [runs/signoff.csv](runs/signoff.csv)). The quadrant is
-routed clean and streamed, with its views for each corner. Its whole
-sign-off run passes 26 checks and leaves one open: static drop reads 0.78%
-on VDD and 0.80% on VSS against the partition's 0.5% share. Its own timing
-check also misses its skew by 1.7 ps (81.7 ps against 80 ps at SS).
+The design is not signed off. In run route-10
+([runs/route-10.rst](runs/route-10.rst)) the partitions were built again with
+the flow of commit 52c0d82. The arbiter is signed off: routed clean, with its
+GDS and views, its whole sign-off run gives SIGNOFF PASS (26 checks, figures
+in [runs/signoff.csv](runs/signoff.csv)), as in route-9. The quadrant, with
+each SRAM clock buffer under a core strap and a strap pair in the one SRAM
+channel that had none, routed clean, and its static drop is now 0.39% on VDD
+and 0.37% on VSS against the partition's 0.5% share. Its whole sign-off run
+passes 25 checks and leaves hold open: one endpoint, the write data of an
+SRAM, misses by 2.6 ps at FF, because the flow derated the SRAM's hold check
+and sign-off does not. The flow keeps the check at its library value from
+commit d28b62e, and the quadrant has not been rebuilt with it. Its own
+timing check also misses its skew by 4.0 ps (84.0 ps against 80 ps at SS).
 
-The flow of commit 94783f5 places each SRAM clock buffer under a core M5
-strap and adds a strap pair in the one SRAM channel that had none. A build
-of the quadrant with it was judged at global route only (no overflow, setup
-+30.8 ps at SS, hold +7.2 ps at FF), where OpenROAD's static drop analysis
-reads 0.39% on VDD and 0.44% on VSS. The quadrant of route-9 predates it,
-and the sign-off command has not judged the change.
-
-The top is not routed in detail. Route-9 built it with the scan head
-registers that start each quadrant chain (commit 3399bde) and with its
-synthesis, floorplan and placement on the placed partitions' views, so that
-they run while the partitions are routed (commit c6c7528); every chain of the
-placed top shifts through its head. Its global route converges with no
-overflow, but setup after the repair misses by 99.7 ps at SS (TNS -10.6 ns,
-327 endpoints), worst at the arbiter's request inputs, and the hold repair
-was still at -70.2 ps at the egress registers when the run was stopped. The
-top's registers are clocked up to about 100 ps after the partitions' pins
-inside their branches, and the port budgets count from them
-([runs/route-9.rst](runs/route-9.rst)). The last top that was repaired at
-global route (route-8, flow of commit e546f54) missed setup by 73.2 ps with
-hold met, and its detailed routing was at 608 violations in its third pass
-when its machine was shut down ([runs/route-8.rst](runs/route-8.rst)). The
-flat timing of the slice, the split of the static drop and the top's own
-sign-off wait for the routed top.
+The top is not routed in detail. Its clock tree is now one spine up the west
+strip with a node buffer at each partition's channel and one branch for each
+45 um band of a strip, and each ingress lane and egress merge registers the
+core reset itself (commit 6df2db0). Built that way, the top's global route
+has no overflow and after its repairs misses setup by 14.3 ps at SS (TNS
+-154.5 ps, at the arbiter's request inputs) and hold by 5.4 ps at FF, against
+-99.7 ps of setup in route-9. Its detailed routing has not run, so the flat
+timing of the slice, the split of the static drop and the top's own sign-off
+wait for it. The request inputs lose about 80 ps of their budget to the 5%
+derate on the top's 900 ps of clock insertion, which is more than twice the
+specification's 400 ps.
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
-RTL change needs a reason from a report, a review or a failing test. One has
-been made since: the top's scan head registers (commit 3399bde), for the
-scan input paths that route-8's global route missed by 73.2 ps.
+RTL change needs a reason from a report, a review or a failing test. Two have
+been made since, both in the top: the scan head registers (commit 3399bde),
+for the scan input paths that route-8's global route missed by 73.2 ps, and a
+reset register for each ingress lane and egress merge (commit 6df2db0), for
+the reset nets across the column that missed setup by up to 92.9 ps after
+the tree in route-10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +47.2 ps in sign-off; top not routed | route-9 (a1941e8) |
-| Core clock at SS and FF, at global route | met | quadrant +28.6 / hold +5.5 ps, arbiter -7.9 / hold +10.0 ps, no overflow; top no overflow; after repair -99.7 ps at SS, hold repair stopped at -70.2 ps (route-9), or -73.2 ps with hold +0.7 ps at FF (route-8) | route-9 (a1941e8, 1e01ccc), route-8 (e546f54) |
-| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +0.5 ps in sign-off, after the routed hold swaps | route-9 (a1941e8) |
-| Detailed routing | no violation | arbiter 0; quadrant 0 after eight passes; top not run to the end (route-8 stopped at 608 in its third pass) | route-9 (a1941e8), route-8 |
-| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 81.7 ps (open), 259.9 to 341.6 ps | route-9 (`make LEVEL-timing`) |
-| Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-4 sign-off of the arbiter, and mutants-3 |
-| First beat at egress after slot start | at most 6 cycles | 5 cycles | route-4 sign-off of the arbiter |
-| Grant after an unopposed request | at most 24 cycles | 17 cycles | route-4 sign-off of the arbiter |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +52.7 ps in sign-off; top not routed | route-10 (52c0d82) |
+| Core clock at SS and FF, at global route | met | quadrant +30.8 / hold +7.2 ps (52c0d82), +34.4 / +10.0 ps (d28b62e); arbiter -7.9 / hold +10.0 ps; top -14.3 / hold -5.4 ps after repair (6df2db0); no overflow | route-10 |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant -2.6 ps at FF in sign-off (open), after the routed hold swaps | route-10 (52c0d82) |
+| Detailed routing | no violation | arbiter 0 after seven passes; quadrant 0 after eight passes; top not run | route-10 (52c0d82) |
+| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 84.0 ps (open), 255.0 to 339.0 ps | route-10 (`make LEVEL-timing`) |
+| Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-10 sign-off of both partitions (bench on the RTL of 6df2db0) |
+| First beat at egress after slot start | at most 6 cycles | 5 cycles | route-10 sign-off of both partitions |
+| Grant after an unopposed request | at most 24 cycles | 17 cycles | route-10 sign-off of both partitions |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20, survivors listed | mutants-4, afe0155 |
 | Coverage of the RTL, lines / branches | 90% / 90% | 100% / 100% | mutants-3 |
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.94% / 52.28%, outlines fixed in the configuration | route-4 |
 | Partition outline | 2:3, west and east long | 119.34 x 179.01 um, 81.00 x 121.50 um | route-4 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2, 68fe8cd |
-| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-9 (`make LEVEL-final-check`) |
+| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap); quadrant 0% in route-9, not checked on route-10's database | route-10, route-9 (`make LEVEL-final-check`) |
 | Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56% routed, top 12.8% placed; 17.3, 9.9, 16.5 um | route-9, trial-place-2 |
-| Scan chains | one domain, about 1,000 flops each | 927, 871 and 965 flops at most; every chain of the three placed levels shifts | route-9 (`make scan-shift`) |
+| Scan chains | one domain, about 1,000 flops each | 927, 871 and 965 flops at most; every chain of the three placed levels shifts; the top of route-10, with 62 more reset registers, not checked | route-9 (`make scan-shift`) |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed partitions | route-9 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC: no class beyond the stock blocks' 12,821 and 21,810 markers); top not run | route-9 (a1941e8) |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.33%; quadrant 0.78% (VDD) and 0.80% (VSS), open; with ideal supplies on the M6 pins; top not run | route-9 (a1941e8) |
-| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-9 (a1941e8) |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 21,792 markers there); top not run | route-10 (52c0d82) |
+| Static IR drop, partition share | at most 0.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.39% and 0.37%; with ideal supplies on the M6 pins; top not run | route-10 (52c0d82) |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-10 (52c0d82) |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
@@ -137,8 +131,8 @@ The project's own checks cover what the sign-off command does not measure:
 
 `make flat-timing` and `make ir-split` need the routed top, which does not
 exist yet, so the timing check has run on each partition alone (in
-route-9 the arbiter passes and the quadrant misses its skew by 1.7 ps) and
-the IR split not at all. `make bumps` writes the slice's supply sources for its
+route-10 the arbiter passes, and the quadrant misses its skew by 4.0 ps and
+hold at FF by 2.6 ps) and the IR split not at all. `make bumps` writes the slice's supply sources for its
 sign-off (`signoff/xbar_slice.bumps.toml`, a generated file) from the top's
 floorplan.
 
