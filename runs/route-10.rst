@@ -173,6 +173,15 @@ corner. Paths between a partition and the bands beside it share their node
 and see little of this, but the schedule and ingress lines that run between
 rows do.
 
+A trial from the main build's placement spread the first round's pads 60 um
+apart along their strip or channel, so that a padded branch would speed up
+at FF as the spine does, and trimmed with stacked pads after it. A spread pad
+gave up to 70 ps at SS against the 40 ps assumed, one branch of the northmost
+node overshot to 974.6 ps, and the later rounds raised every other branch to
+it. The bands then spread over 65.7 ps at SS and 90.3 ps at FF (26.0 and
+55.7 ps without the change), with about 140 ps more insertion and 6,563 hold
+buffers after the tree against 5,195. It was not committed.
+
 Top in the main build
 =====================
 
