@@ -1121,7 +1121,7 @@ and the core straps stop at that halo. An SRAM channel that the 5.4 um strap
 pitch misses gets a strap pair of its own, and each SRAM's clock buffer
 stands under a core VDD strap. A clock buffer left at the row end beside its
 SRAM drew its current along up to 4 um of rail and read 0.80% of drop
-(route-9), against 0.39% with these rules (route-10).
+(route-9), against 0.46% at most with these rules (route-10).
 
 A partition's drop adds to the top's drop at its supply pins, so the 3% per
 rail is split between the levels.

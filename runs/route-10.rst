@@ -65,8 +65,40 @@ so the routed quadrant of this run is gone with its GDS. Its sign-off report
 and the routed views stand. That rebuild went on to global route, where the
 quadrant with commit d28b62e reads +34.4 ps of setup at SS and +10.0 ps of
 hold at FF after repair (+30.8 and +7.2 ps before the commit), so the repairs
-now meet the SRAM's hold check with their 10 ps margin. It was not routed in
-detail.
+now meet the SRAM's hold check with their 10 ps margin. That quadrant was
+then routed in detail at 12 threads, clean after seven passes (18,661, 2,761,
+2,228, 88, 10, 10 and 0 violations) in 59 minutes with a peak of 22.2 GB, and
+streamed with its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant
+     - Flow of 52c0d82
+     - Flow of d28b62e
+   * - setup at SS in sign-off
+     - +52.7 ps
+     - +42.3 ps
+   * - hold at FF in sign-off
+     - -2.6 ps
+     - +6.8 ps
+   * - static drop, VDD / VSS
+     - 0.39% / 0.37%
+     - 0.42% / 0.46%
+   * - skew at SS, own timing check
+     - 84.0 ps
+     - 94.2 ps (261.5 to 355.7 ps)
+   * - SLVT share, spares, farthest point from a spare
+     - not checked
+     - 0%, 2.09%, 17.4 um
+   * - sign-off verdict
+     - 25 passed, slack open
+     - SIGNOFF PASS, 27 checks
+
+The quadrant is signed off with the flow of commit d28b62e. Its own timing
+check still misses its skew, by more than before.
+The changed checks are read from placement on, so the placement and the tree
+differ from the earlier build. The skew itself was not worked on.
 
 Top clock tree
 ==============
@@ -186,7 +218,8 @@ Top in the main build
 =====================
 
 The main build then took the top from synthesis through global route with
-commit 6df2db0 and route-10's partition views, at 4 threads. It came out as
+commit 6df2db0 and the views of route-10's first quadrant (flow of 52c0d82)
+and arbiter, at 4 threads. It came out as
 the trial did: after the tree -135.1 ps of setup and -30.9 ps of hold at FF
 after 5,195 hold buffers, then no overflow at global route (26.7% usage),
 829 buffers from the design repair, and after the repairs -14.3 ps of setup
@@ -214,5 +247,4 @@ sign-off, the flat timing of the slice and the split of the static drop did
 not run. A detailed route of the trial top at 6 threads was stopped in its
 first pass, at 70% with 10,419 violations and 35.2 GB after 38 minutes, to
 free memory for the main build and the CI trial, so its run time is not
-known. The quadrant with commit d28b62e was not routed in detail, and
-route-10's quadrant had no final check. The bands are not balanced at FF.
+known. The bands are not balanced at FF, and the quadrant's skew is open.

@@ -465,13 +465,13 @@ mutant trials.
    * - route-10 quadrant, SRAM checks at library values
      - d28b62e
      - xbar_quadrant
-     - global route, from the floorplan
-     - +34.4 after repair
+     - signed off, from the floorplan
+     - +42.3 in sign-off (+34.4 at global route)
      - 0
-     - +10.0 after repair
+     - +6.8 in sign-off (+10.0 at global route)
      - 0
-     - not run
-     - not read
+     - 0
+     - 7,125
    * - route-10 top clock trial
      - 1e01ccc with the tree of 6df2db0
      - xbar_slice

@@ -24,16 +24,16 @@ xbar_quadrant,bench_grant_latency_cycles,17
 xbar_quadrant,bench_throughput_gbps,2048
 xbar_quadrant,bench_workload_window_end_ns,2060
 xbar_quadrant,bench_workload_window_start_ns,460
-xbar_quadrant,cell_area_um2,7111.34
+xbar_quadrant,cell_area_um2,7124.5
 xbar_quadrant,core_area_um2,20723.3
 xbar_quadrant,die_area_um2,21363.1
 xbar_quadrant,excepted_endpoints,144
 xbar_quadrant,exceptions,10
-xbar_quadrant,hold_slack_ns,-0.00259
+xbar_quadrant,hold_slack_ns,0.006752
 xbar_quadrant,max_delays_ns,1
 xbar_quadrant,period_ns,1
-xbar_quadrant,power_mw,129.725
-xbar_quadrant,setup_slack_ns,0.052677
+xbar_quadrant,power_mw,129.989
+xbar_quadrant,setup_slack_ns,0.042289
 xbar_quadrant,synth_cells,33929
 xbar_quadrant,timed_endpoints,38524
-xbar_quadrant,wire_length_um,487236
+xbar_quadrant,wire_length_um,494030

@@ -25,19 +25,18 @@ the egress strip to the east.
 
 ## Status
 
-The design is not signed off. In run route-10
-([runs/route-10.rst](runs/route-10.rst)) the partitions were built again with
-the flow of commit 52c0d82. The arbiter is signed off: routed clean, with its
-GDS and views, its whole sign-off run gives SIGNOFF PASS (26 checks, figures
-in [runs/signoff.csv](runs/signoff.csv)), as in route-9. The quadrant, with
-each SRAM clock buffer under a core strap and a strap pair in the one SRAM
-channel that had none, routed clean, and its static drop is now 0.39% on VDD
-and 0.37% on VSS against the partition's 0.5% share. Its whole sign-off run
-passes 25 checks and leaves hold open: one endpoint, the write data of an
-SRAM, misses by 2.6 ps at FF, because the flow derated the SRAM's hold check
-and sign-off does not. The flow keeps the check at its library value from
-commit d28b62e, and the quadrant has not been rebuilt with it. Its own
-timing check also misses its skew by 4.0 ps (84.0 ps against 80 ps at SS).
+The design is not signed off: both partitions are, the top is not. In run
+route-10 ([runs/route-10.rst](runs/route-10.rst)) the partitions were built
+again. The arbiter (flow of commit 52c0d82) is routed clean, with its GDS and
+views, and its whole sign-off run gives SIGNOFF PASS (26 checks), as in
+route-9. The quadrant, with each SRAM clock buffer under a core strap, a strap
+pair in the one SRAM channel that had none, and the SRAM's timing checks at
+their library values in the flow (commit d28b62e), is routed clean, with its
+GDS and views, and its whole sign-off run gives SIGNOFF PASS (27 checks):
+static drop 0.42% on VDD and 0.46% on VSS against the partition's 0.5% share,
+setup +42.3 ps at SS and hold +6.8 ps at FF. Figures are in
+[runs/signoff.csv](runs/signoff.csv). The quadrant's own timing check misses
+its skew by 14.2 ps (94.2 ps against 80 ps at SS).
 
 The top is not routed in detail. Its clock tree is now one spine up the west
 strip with a node buffer at each partition's channel and one branch for each
@@ -62,11 +61,11 @@ the tree in route-10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +52.7 ps in sign-off; top not routed | route-10 (52c0d82) |
-| Core clock at SS and FF, at global route | met | quadrant +30.8 / hold +7.2 ps (52c0d82), +34.4 / +10.0 ps (d28b62e); arbiter -7.9 / hold +10.0 ps; top -14.3 / hold -5.4 ps after repair (6df2db0); no overflow | route-10 |
-| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant -2.6 ps at FF in sign-off (open), after the routed hold swaps | route-10 (52c0d82) |
-| Detailed routing | no violation | arbiter 0 after seven passes; quadrant 0 after eight passes; top not run | route-10 (52c0d82) |
-| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 84.0 ps (open), 255.0 to 339.0 ps | route-10 (`make LEVEL-timing`) |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +42.3 ps in sign-off; top not routed | route-10 (arbiter 52c0d82, quadrant d28b62e) |
+| Core clock at SS and FF, at global route | met | quadrant +34.4 / hold +10.0 ps (d28b62e); arbiter -7.9 / hold +10.0 ps; top -14.3 / hold -5.4 ps after repair (6df2db0); no overflow | route-10 |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +6.8 ps (FF) in sign-off, after the routed hold swaps | route-10 (arbiter 52c0d82, quadrant d28b62e) |
+| Detailed routing | no violation | arbiter 0 after seven passes; quadrant 0 after seven passes; top not run | route-10 (arbiter 52c0d82, quadrant d28b62e) |
+| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 94.2 ps (open), 261.5 to 355.7 ps | route-10 (`make LEVEL-timing`) |
 | Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-10 sign-off of both partitions (bench on the RTL of 6df2db0) |
 | First beat at egress after slot start | at most 6 cycles | 5 cycles | route-10 sign-off of both partitions |
 | Grant after an unopposed request | at most 24 cycles | 17 cycles | route-10 sign-off of both partitions |
@@ -75,13 +74,13 @@ the tree in route-10.
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.94% / 52.28%, outlines fixed in the configuration | route-4 |
 | Partition outline | 2:3, west and east long | 119.34 x 179.01 um, 81.00 x 121.50 um | route-4 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2, 68fe8cd |
-| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap); quadrant 0% in route-9, not checked on route-10's database | route-10, route-9 (`make LEVEL-final-check`) |
-| Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56% routed, top 12.8% placed; 17.3, 9.9, 16.5 um | route-9, trial-place-2 |
+| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-10 (`make LEVEL-final-check`) |
+| Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56% routed, top 12.8% placed; 17.4, 9.9, 16.5 um | route-10, trial-place-2 |
 | Scan chains | one domain, about 1,000 flops each | 927, 871 and 965 flops at most; every chain of the three placed levels shifts; the top of route-10, with 62 more reset registers, not checked | route-9 (`make scan-shift`) |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed partitions | route-9 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 21,792 markers there); top not run | route-10 (52c0d82) |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.39% and 0.37%; with ideal supplies on the M6 pins; top not run | route-10 (52c0d82) |
-| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-10 (52c0d82) |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 22,207 markers there); top not run | route-10 |
+| Static IR drop, partition share | at most 0.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.42% and 0.46%; with ideal supplies on the M6 pins; top not run | route-10 |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-10 |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
@@ -131,8 +130,8 @@ The project's own checks cover what the sign-off command does not measure:
 
 `make flat-timing` and `make ir-split` need the routed top, which does not
 exist yet, so the timing check has run on each partition alone (in
-route-10 the arbiter passes, and the quadrant misses its skew by 4.0 ps and
-hold at FF by 2.6 ps) and the IR split not at all. `make bumps` writes the slice's supply sources for its
+route-10 the arbiter passes, and the quadrant misses only its skew, by 14.2
+ps) and the IR split not at all. `make bumps` writes the slice's supply sources for its
 sign-off (`signoff/xbar_slice.bumps.toml`, a generated file) from the top's
 floorplan.
 
