@@ -140,10 +140,12 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set side 0
     set band column_0
+    set index 0
     foreach free $column_bands {
       if { $y >= [lindex $free 0] && $y <= [lindex $free 1] } {
-        set band column_[lsearch -exact $column_bands $free]
+        set band column_$index
       }
+      incr index
     }
   }
   set kind [expr { [string match ICG* [[$inst getMaster] getName]] ? "gates" : "regs" }]
