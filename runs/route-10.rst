@@ -128,7 +128,9 @@ branch by the arrival at its registers' data and scan inputs at SS, and puts
 the pads that a node's tap and branches share in front of the node buffer. Two
 faults of the first version were found in trials and fixed before the commit:
 the registers' clock pin arrivals read in the tree step's session, which holds
-both corners, gave the fast corner's figures, and the first rounding of pad
+both corners, gave the fast corner's figures, so that the branches were padded
+about 400 ps too far (setup -453.5 ps after the tree, and the hold repair was
+stopped at -272.7 ps after 16,302 buffers), and the first rounding of pad
 counts left branches up to 20 ps early.
 
 From route-9's placement, the tree then built 64 band branches, and after

@@ -472,8 +472,17 @@ mutant trials.
      - 0
      - 0
      - 7,125
+   * - route-10 top clock trial, fast-corner branch arrivals
+     - 1e01ccc with a first version of the tree of 6df2db0
+     - xbar_slice
+     - tree, from route-9's placement, hold repair stopped
+     - -453.5 after the tree
+     - -425,115.1 after the tree
+     - -272.7 in the hold repair
+     - not run
+     - not run
+     - not read
    * - route-10 top clock trial
-     - 1e01ccc with the tree of 6df2db0
      - xbar_slice
      - tree, from route-9's placement
      - -92.9 after the tree
@@ -500,5 +509,15 @@ mutant trials.
      - -154.5 after repair
      - -5.4
      - 0
+     - not run
+     - not read
+   * - route-10 top trial, spread pads
+     - 6df2db0 with the first round's pads 60 um apart
+     - xbar_slice
+     - tree, from the main build's placement
+     - -164.2 after the tree
+     - -2,255.9 after the tree
+     - not read
+     - not run
      - not run
      - not read
