@@ -98,4 +98,5 @@ at their library values in the flow), passed in 14 min 26 s on a clean clone
 with an empty HOME, while the top was being routed globally.
 ci-22, on commit 61930b5 (route-10's records, the quadrant's sign-off and its
 picture), passed in 11 min 57 s on a clean clone with an empty HOME. The
-commit after it changes this record only.
+commits after it change records and the top's tree step, which CI does not
+run.
