@@ -57,18 +57,19 @@ if { [llength $failures] > 0 } {
 link_design $top
 puts "Flat timing: linked $top with [llength [get_cells -hierarchical *]] cells"
 
-# Annotate each partition instance with its own level's parasitics.
+# Annotate each partition instance with its own level's parasitics. Each
+# read with -corner replaces that corner's parasitics, so a hierarchy kept
+# only the last file read. One set of RC rules serves both corners, so every
+# file is read once for all of them.
 set instances 0
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$top/results/6_final.spef
-  foreach level $::env(XBAR_FLAT_PARTITIONS) {
-    foreach cell [get_cells -filter "ref_name == $level" *] {
-      read_spef -corner $corner -path [get_full_name $cell] $build/$level/results/6_final.spef
-      incr instances
-    }
+read_spef $build/$top/results/6_final.spef
+foreach level $::env(XBAR_FLAT_PARTITIONS) {
+  foreach cell [get_cells -filter "ref_name == $level" *] {
+    read_spef -path [get_full_name $cell] $build/$level/results/6_final.spef
+    incr instances
   }
 }
-puts "Flat timing: parasitics of the top and of [expr { $instances / 2 }] partition instances"
+puts "Flat timing: parasitics of the top and of $instances partition instances"
 
 # Apply the top's functional constraints with the clock tree in place.
 set ::clock_tree_built 1
