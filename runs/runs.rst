@@ -521,3 +521,23 @@ mutant trials.
      - not run
      - not run
      - not read
+   * - route-11
+     - 490dc4a
+     - xbar_arbiter
+     - GDS and views, sign-off
+     - +30.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,446
+   * - route-11
+     - 490dc4a
+     - xbar_slice
+     - GDS, sign-off
+     - -21.5 final (-18.9 in sign-off)
+     - -347.5 final
+     - -43.3
+     - 0
+     - 1
+     - 9,377 at global route

@@ -26,29 +26,31 @@ the egress strip to the east.
 ## Status
 
 The design is not signed off: both partitions are, the top is not. In run
-route-10 ([runs/route-10.rst](runs/route-10.rst)) the partitions were built
-again. The arbiter (flow of commit 52c0d82) is routed clean, with its GDS and
-views, and its whole sign-off run gives SIGNOFF PASS (26 checks), as in
-route-9. The quadrant, with each SRAM clock buffer under a core strap, a strap
-pair in the one SRAM channel that had none, and the SRAM's timing checks at
-their library values in the flow (commit d28b62e), is routed clean, with its
-GDS and views, and its whole sign-off run gives SIGNOFF PASS (27 checks):
-static drop 0.42% on VDD and 0.46% on VSS against the partition's 0.5% share,
-setup +42.3 ps at SS and hold +6.8 ps at FF. Figures are in
-[runs/signoff.csv](runs/signoff.csv). The quadrant's own timing check misses
-its skew by 14.2 ps (94.2 ps against 80 ps at SS).
+route-11 ([runs/route-11.rst](runs/route-11.rst), commit 490dc4a) every
+level was built to GDS in `build/`: the quadrant of route-10 (flow of commit
+d28b62e, unchanged since), the arbiter again, figure for figure as in
+route-10, and the top from synthesis with both partitions' routed views. Both
+partitions give SIGNOFF PASS (quadrant 27 checks, arbiter 26): the quadrant
+with +42.3 ps of setup at SS, +6.8 ps of hold at FF and 0.42% / 0.46% of
+static drop, the arbiter with +30.7 ps, +7.2 ps and 0.32% / 0.33%. Figures
+are in [runs/signoff.csv](runs/signoff.csv).
 
-The top is not routed in detail. Its clock tree is now one spine up the west
-strip with a node buffer at each partition's channel and one branch for each
-45 um band of a strip, and each ingress lane and egress merge registers the
-core reset itself (commit 6df2db0). Built that way, the top's global route
-has no overflow and after its repairs misses setup by 14.3 ps at SS (TNS
--154.5 ps, at the arbiter's request inputs) and hold by 5.4 ps at FF, against
--99.7 ps of setup in route-9. Its detailed routing has not run, so the flat
-timing of the slice, the split of the static drop and the top's own sign-off
-wait for it. The request inputs lose about 80 ps of their budget to the 5%
-derate on the top's 900 ps of clock insertion, which is more than twice the
-specification's 400 ps.
+The top is routed, filled and streamed with the partitions merged, and its
+whole sign-off run has been made. Detailed routing left one short on M6 at
+the west edge of `u_quadrant_in0_out1`. The top misses setup by 18.9 ps at
+SS in sign-off, at the request inputs, whose budget loses about 80 ps to the
+5% derate on the top's 900 ps of clock insertion, and hold by 43.3 ps at FF,
+between two spare flops on a scan chain (39 endpoints). Its static drop reads
+4.40% on VDD and 5.25% on VSS against the top's 2.5% share, its port
+registers spread 85 ps about their mean clock arrival against 50 ps, and 406
+request and grant ports meet the arbiter's pins with no buffer between. Every
+open item, with its figure, stands in [signoff/pending](signoff/pending).
+The flat timing of the slice runs on every level's routed netlist and
+parasitics: it reads -16.7 ps of setup at SS, but its hold figures are those
+of clock domain crossings inside the arbiter, whose exceptions live in the
+partition's constraints, which the flat check does not apply.
+
+<img src="doc/images/xbar_slice_route.png" width="80" alt="Routed top of route-11: the M7 routing over the five partitions, with the arbiter at the south">
 
 The RTL is frozen at commit 80395bb, with the partition outlines in the table
 (45.94% and 52.28% starting utilization in 2:3 rectangles). From here on an
