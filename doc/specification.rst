@@ -1093,8 +1093,8 @@ and their parasitics.
 
 The top's port budgets count from the mean clock arrival at its registers,
 which lies one insertion delay after the ``core_clk`` pin. A link controller
-must therefore clock its registers at that arrival, within the 30 ps by which
-the port registers may differ from the mean, or the request and grant budgets
+must therefore clock its registers at that arrival, within the 50 ps by which
+sign-off lets the port registers differ from the mean, or the request and grant budgets
 of 650 ps do not hold at its end. The insertion delay at each corner is a
 figure of the routed top's sign-off (``clock_latency_ns``), which the
 integration notes carry once the top is routed.

@@ -63,11 +63,11 @@ the tree in route-10.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +42.3 ps in sign-off; top not routed | route-10 (arbiter 52c0d82, quadrant d28b62e) |
-| Core clock at SS and FF, at global route | met | quadrant +34.4 / hold +10.0 ps (d28b62e); arbiter -7.9 / hold +10.0 ps; top -14.3 / hold -5.4 ps after repair (6df2db0); no overflow | route-10 |
-| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +6.8 ps (FF) in sign-off, after the routed hold swaps | route-10 (arbiter 52c0d82, quadrant d28b62e) |
-| Detailed routing | no violation | arbiter 0 after seven passes; quadrant 0 after seven passes; top not run | route-10 (arbiter 52c0d82, quadrant d28b62e) |
-| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 94.2 ps (open), 261.5 to 355.7 ps | route-10 (`make LEVEL-timing`) |
+| Core clock at SS, routed and extracted | worst slack no worse than 0 | arbiter +30.7 ps after the Vt swap (-16.1 ps before); quadrant +42.3 ps in sign-off; top -18.9 ps in sign-off (open), flat -16.7 ps | route-11 (490dc4a; quadrant flow d28b62e) |
+| Core clock at SS and FF, at global route | met | quadrant +34.4 / hold +10.0 ps (d28b62e); arbiter -7.9 / hold +10.0 ps; top -17.8 / hold -17.6 ps after repair; no overflow | route-10 (partitions), route-11 (top, 490dc4a) |
+| Hold at SS and FF, routed and extracted | met | arbiter +7.2 ps (FF); quadrant +6.8 ps (FF) in sign-off, after the routed hold swaps; top -16.3 ps (SS) and -43.3 ps (FF) in sign-off (open) | route-11 (490dc4a; quadrant flow d28b62e) |
+| Detailed routing | no violation | arbiter 0 after seven passes; quadrant 0 after seven passes; top 1 short after 64 passes (open) | route-11 (490dc4a; quadrant flow d28b62e) |
+| Clock skew and insertion in a level at SS | at most 80 ps, at most 400 ps | arbiter 74.9 ps, 196.7 to 271.6 ps; quadrant 94.2 ps (open), 261.5 to 355.7 ps; slice flat 292.8 ps, 808.6 to 1,101.4 ps (open) | route-11 (`make LEVEL-timing`, `make flat-timing`) |
 | Throughput at full load | at least 2,048 Gb/s | 2,048 Gb/s | route-10 sign-off of both partitions (bench on the RTL of 6df2db0) |
 | First beat at egress after slot start | at most 6 cycles | 5 cycles | route-10 sign-off of both partitions |
 | Grant after an unopposed request | at most 24 cycles | 17 cycles | route-10 sign-off of both partitions |
@@ -76,13 +76,13 @@ the tree in route-10.
 | Starting utilization, quadrant / arbiter | 46% / 52% | 45.94% / 52.28%, outlines fixed in the configuration | route-4 |
 | Partition outline | 2:3, west and east long | 119.34 x 179.01 um, 81.00 x 121.50 um | route-4 |
 | Channels between partitions | at most 12 um | 10.0 um | trial-place-2, 68fe8cd |
-| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0% | route-10 (`make LEVEL-final-check`) |
-| Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56% routed, top 12.8% placed; 17.4, 9.9, 16.5 um | route-10, trial-place-2 |
-| Scan chains | one domain, about 1,000 flops each | 927, 871 and 965 flops at most; every chain of the three placed levels shifts; the top of route-10, with 62 more reset registers, not checked | route-9 (`make scan-shift`) |
+| SLVT share | at most 25% of cells | arbiter 1.75% (657 cells from the Vt swap), quadrant 0%, top 3.22% | route-11 (`make LEVEL-final-check`) |
+| Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56%, top 7.52%, routed; 17.4, 9.9, 18.3 um | route-11 |
+| Scan chains | one domain, about 1,000 flops each | 927, 871 and 973 flops at most; every chain of the three placed levels shifts, the top's 62 reset registers included | route-11 (`make scan-shift`) |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed partitions | route-9 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 22,207 markers there); top not run | route-10 |
-| Static IR drop, partition share | at most 0.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.42% and 0.46%; with ideal supplies on the M6 pins; top not run | route-10 |
-| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass | route-10 |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 22,207 markers there); top passes LVS, antennas, grid, equivalence and gate simulation, its DRC did not finish and its routing check is open | route-10, route-11 |
+| Static IR drop, partition share and top share | at most 0.5%, at most 2.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.42% and 0.46%, with ideal supplies on the M6 pins; top 4.40% and 5.25% (open) | route-11 |
+| Slew at SS after routing | at most 320 ps | arbiter and quadrant pass; top 277 pins over, worst 795 ps at `scan_out[50]` (open) | route-11 |
 
 The slice synthesizes to about 185,500 cells, against the planned 125,000; the
 specification explains why and keeps `STAGING_CELLS` at 8.
@@ -109,7 +109,9 @@ changes. `NUM_CORES` sets the threads of each run (4 by default).
 
 `make -k signoff` rebuilds every level to GDS, runs the sign-off command on
 each level with `--record`, and runs the project's own checks. It takes hours
-and runs outside CI.
+and runs outside CI. In route-11 the top's global route stage took 1 h 42 min
+and its detailed routing 76 minutes at 12 threads with a peak of 39 GB, so
+give it a machine with 48 GB.
 
 The test command is `.ci/run`, which calls `make ci`. It runs the four-state
 reset simulation and its failing case, the sign-off command's lock, design,
@@ -130,10 +132,12 @@ The project's own checks cover what the sign-off command does not measure:
 | `scripts/compare_abstracts.sh`, in the top's tree step | each partition's placed and routed abstracts have the same outline, pins and routing obstructions | `tests/cases/compare_abstracts_bad.sed` (`make compare-abstracts-bad`) |
 | `make ir-split` | the top's static drop plus the worst partition's within the 3% rail limit, from the sign-off reports | `tests/cases/ir_split_bad/` (`make ir-split-bad`) |
 
-`make flat-timing` and `make ir-split` need the routed top, which does not
-exist yet, so the timing check has run on each partition alone (in
-route-10 the arbiter passes, and the quadrant misses only its skew, by 14.2
-ps) and the IR split not at all. `make bumps` writes the slice's supply sources for its
+`make flat-timing` reads every level's routed netlist and parasitics. Its
+setup and clock figures for the slice stand (route-11), but it does not yet
+apply the partitions' own exceptions to their instances, so its hold figure
+is that of the arbiter's ring-to-core transfers and does not count. `make
+ir-split` needs the report of a whole sign-off run of the top, which has not
+finished, since the top's DRC alone runs for about two hours. `make bumps` writes the slice's supply sources for its
 sign-off (`signoff/xbar_slice.bumps.toml`, a generated file) from the top's
 floorplan.
 
