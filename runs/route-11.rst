@@ -165,3 +165,48 @@ point 18.3 um from one, the chains and routing layers as set. It fails
 northmost quadrant, in the north strip, not beside it. ``make
 xbar_slice-timing`` times the top alone, with the partitions as empty
 boxes, so its figures do not count.
+
+Top sign-off
+============
+
+The whole sign-off run of the top (``signoff run signoff/xbar_slice.toml
+--record -j 8``) passes lock, size, design, bench, coverage, mutants and,
+with only their stale pending rows failing, antenna, structure, placement,
+crossings, grid, equiv, rtl, gatesim, lvs, parasitics, corners, power,
+exceptions, constrained and sdc. Those rows are removed. It fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst figure
+   * - slack
+     - setup -18.9 ps at SS, ``request_valid[27]`` (29 endpoints); hold -43.3
+       ps at FF between two spare flops on a scan chain (39 endpoints)
+   * - electrical
+     - 277 pins over the 320 ps slew at SS, worst ``scan_out[50]`` at 795
+       ps; 406 request and grant ports wired to the arbiter's pins with no
+       buffer
+   * - clocks
+     - port registers up to 85.1 ps from their mean arrival at SS against
+       50 ps (94.9 ps at FF); 676.6 ps of clock slew at ``scan_head[39]``
+   * - ir
+     - 4.40% on VDD, 5.25% on VSS, against the top's 2.5%
+   * - macros
+     - the partitions' placed abstracts in the top's database against their
+       routed LEFs: implant obstructions differ
+
+.. code-block:: text
+
+   fail drop/VDD: 4.4039 % (at most 2.5), 30.8 mV at u_quadrant_in0_out1 (130.758, 231.033)
+   fail drop/VSS: 5.2534 % (at most 2.5), 36.8 mV at u_quadrant_in0_out0 (130.758, 798.009)
+   fail port_skew/func/SS/core_clk: 0.085104 ns (at most 0.05), g_output[11].u_egress_merge.egress_valid$_SDFF_PN0_/CLK at 1.039, mean 0.9539; 1470 of 4301 port registers over
+
+The drop analysis lists one terminal per partition instance, on M1 at the
+partition's centre, so each partition's whole power (130.0 mW for a
+quadrant, from its own sign-off) enters the top's grid at one point, where
+the real currents enter over the partition's M6 straps. How much of the 4.4%
+this model adds was not measured.
+
+The DRC step cuts the top into 414 windows and had run 72 of them in 13
+minutes.
