@@ -100,3 +100,9 @@ ci-22, on commit 61930b5 (route-10's records, the quadrant's sign-off and its
 picture), passed in 11 min 57 s on a clean clone with an empty HOME. The
 commits after it change records and the top's tree step, which CI does not
 run.
+
+ci-23, on commit ff067b9 (the flat timing check reading each level's
+parasitics once for every corner, and route-11's records), passed in 14 min
+43 s on a clean clone with an empty HOME, while the top's sign-off ran its
+DRC. The commits after it change records, the README and the specification
+only.
