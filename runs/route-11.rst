@@ -208,5 +208,36 @@ quadrant, from its own sign-off) enters the top's grid at one point, where
 the real currents enter over the partition's M6 straps. How much of the 4.4%
 this model adds was not measured.
 
-The DRC step cuts the top into 414 windows and had run 72 of them in 13
-minutes.
+The run took 76 min 39 s at 8 jobs, most of it in the DRC, which ran the
+deck on 414 of the die's 2,070 windows and found no class of marker beyond
+the stock blocks' (211,798 markers in 17 such rules). The routing check finds
+the router's one short, and levels, goals and the record pass, so the top
+has six open checks: slack, electrical, clocks, ir, macros and routing. Its
+figures are in ``runs/signoff.csv`` (624.7 mW at TT, 2.33 m of wire, 9,377.1
+um2 of cells of its own).
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 3468 s
+           fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_quadrant_in0_out1 and net29943 at 71.118 280.080 um
+   FAIL  drc          3 of 4 items passed, 4592 s
+           note: 211798 markers lie in 17 rules that stock blocks break too, and are not judged
+
+``make ir-split`` then reads the three sign-off reports:
+
+.. code-block:: text
+
+   xbar_slice      5.253 %  ir check open
+   xbar_quadrant   0.463 %  ir check pass
+   xbar_arbiter    0.325 %  ir check pass
+   FAIL xbar_slice 5.253 % + xbar_quadrant 0.463 % = 5.717 %, limit 3.0 %
+
+Not done
+========
+
+No ECO ran on the routed top, so its hold misses, its short and the scan
+output slews stand as routed. The flat timing check does not apply the
+partitions' exceptions, the bands are balanced at SS only, and the insertion
+delay is about 2.5 times the specification's. The quadrant's skew is open as
+in route-10. ``make signoff`` was not run as one command: its parts ran one
+by one in this build, the quadrant's from route-10.

@@ -37,3 +37,21 @@ xbar_quadrant,setup_slack_ns,0.042289
 xbar_quadrant,synth_cells,33929
 xbar_quadrant,timed_endpoints,38524
 xbar_quadrant,wire_length_um,494030
+xbar_slice,bench_contended_wait_slots,12
+xbar_slice,bench_egress_latency_cycles,5
+xbar_slice,bench_grant_latency_cycles,17
+xbar_slice,bench_throughput_gbps,2048
+xbar_slice,bench_workload_window_end_ns,2060
+xbar_slice,bench_workload_window_start_ns,460
+xbar_slice,cell_area_um2,9377.1
+xbar_slice,core_area_um2,201428
+xbar_slice,die_area_um2,203857
+xbar_slice,excepted_endpoints,0
+xbar_slice,exceptions,2
+xbar_slice,hold_slack_ns,-0.043337
+xbar_slice,period_ns,1
+xbar_slice,power_mw,624.68
+xbar_slice,setup_slack_ns,-0.018852
+xbar_slice,synth_cells,18557
+xbar_slice,timed_endpoints,45608
+xbar_slice,wire_length_um,2.33423e+06

@@ -36,7 +36,9 @@ static drop, the arbiter with +30.7 ps, +7.2 ps and 0.32% / 0.33%. Figures
 are in [runs/signoff.csv](runs/signoff.csv).
 
 The top is routed, filled and streamed with the partitions merged, and its
-whole sign-off run has been made. Detailed routing left one short on M6 at
+whole sign-off run has been made (76 minutes at 8 jobs): DRC on the deck's
+sampled windows, LVS, antennas, grid, equivalence, gate simulation and the
+bench pass, and six checks stay open. Detailed routing left one short on M6 at
 the west edge of `u_quadrant_in0_out1`. The top misses setup by 18.9 ps at
 SS in sign-off, at the request inputs, whose budget loses about 80 ps to the
 5% derate on the top's 900 ps of clock insertion, and hold by 43.3 ps at FF,
@@ -80,7 +82,7 @@ the tree in route-10.
 | Spares per level | at least 2%, every point within 20 um | quadrant 2.09%, arbiter 2.56%, top 7.52%, routed; 17.4, 9.9, 18.3 um | route-11 |
 | Scan chains | one domain, about 1,000 flops each | 927, 871 and 973 flops at most; every chain of the three placed levels shifts, the top's 62 reset registers included | route-11 (`make scan-shift`) |
 | Routing layers | partitions M6, top M7, supply to M9 | as set, checked at placement and on the routed partitions | route-9 |
-| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 22,207 markers there); top passes LVS, antennas, grid, equivalence and gate simulation, its DRC did not finish and its routing check is open | route-10, route-11 |
+| DRC, LVS, antennas, routing, grid, equivalence, gate simulation | pass | arbiter and quadrant pass (DRC on the deck's sampled windows: no class beyond the stock blocks', 12,821 and 22,207 markers there); top passes DRC (211,798 markers in stock-block rules), LVS, antennas, grid, equivalence and gate simulation, and its routing check finds one short (open) | route-10, route-11 |
 | Static IR drop, partition share and top share | at most 0.5%, at most 2.5% | arbiter 0.32% (VDD) and 0.33% (VSS); quadrant 0.42% and 0.46%, with ideal supplies on the M6 pins; top 4.40% and 5.25% (open) | route-11 |
 | Slew at SS after routing | at most 320 ps | arbiter and quadrant pass; top 277 pins over, worst 795 ps at `scan_out[50]` (open) | route-11 |
 
@@ -136,8 +138,8 @@ The project's own checks cover what the sign-off command does not measure:
 setup and clock figures for the slice stand (route-11), but it does not yet
 apply the partitions' own exceptions to their instances, so its hold figure
 is that of the arbiter's ring-to-core transfers and does not count. `make
-ir-split` needs the report of a whole sign-off run of the top, which has not
-finished, since the top's DRC alone runs for about two hours. `make bumps` writes the slice's supply sources for its
+ir-split` reads 5.717% for the top and a quadrant together against 3%
+(route-11). `make bumps` writes the slice's supply sources for its
 sign-off (`signoff/xbar_slice.bumps.toml`, a generated file) from the top's
 floorplan.
 
