@@ -106,3 +106,5 @@ parasitics once for every corner, and route-11's records), passed in 14 min
 43 s on a clean clone with an empty HOME, while the top's sign-off ran its
 DRC. The commits after it change records, the README and the specification
 only.
+ci-24, on commit 53bd5b3 (route-11's sign-off records), passed in 14 min 45 s
+on a clean clone with an empty HOME.
