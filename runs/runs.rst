@@ -483,6 +483,7 @@ mutant trials.
      - not run
      - not read
    * - route-10 top clock trial
+     - 1e01ccc with the tree of 6df2db0, without its reset copies
      - xbar_slice
      - tree, from route-9's placement
      - -92.9 after the tree
