@@ -57,11 +57,14 @@ corner_FAST = FF
 corner_TYPICAL = TT
 
 # The top reads the partitions through their views, in place of their own
-# RTL files. Synthesis, floorplan and placement take the placed partitions'
-# views, so that they can run while the partitions are routed, and the stages
-# from the clock tree on time the routed partitions' views. The placed and
-# routed abstracts both block M1 to M6 over the whole partition and carry the
-# pins of its floorplan, so the tree step first checks that they agree.
+# RTL files. Its netlist is synthesized on the placed partitions' views, so
+# that it can be made while the partitions are routed. Its database, from the
+# first one on, takes the routed views, which sign-off reads too: a top that
+# was floorplanned on the placed abstracts kept their masters to the end, and
+# their implant obstructions differ from the routed ones wherever the
+# partition swapped Vt. The placed and routed abstracts both block M1 to M6
+# over the whole partition and carry the pins of its floorplan, so the
+# database step first checks that they agree.
 xbar_slice_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level).lib \
   $(abspath $(BUILD))/$(level)/views/$(level).lef)
 xbar_slice_routed_views = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level)_final.lef \
@@ -102,7 +105,7 @@ $(1)_closing_config := $$($(1)_config) flow/$(1)/closing.mk
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-views $(1)-check $(1)-check-bad $(1)-final-check
 .PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-final-views
-$(1)-synth: $$($(1)_dir)/results/1_synth.odb
+$(1)-synth: $$($(1)_dir)/results/1_2_yosys.v
 $(1)-views: $$($(1)_dir)/views/$(1).lib
 $(1)-floorplan: $$($(1)_dir)/results/2_floorplan.odb
 $(1)-global_place: $$($(1)_dir)/results/3_3_place_gp.odb
@@ -147,35 +150,40 @@ $$($(1)_dir)/stamps/final: $(common_final) $$($(1)_closing_config) $$($(1)_sdc) 
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
 
-# synthesis
-$$($(1)_dir)/results/1_synth.odb: $$($(1)_dir)/stamps/synth $$($(1)_views)
+# synthesis, then the first database
+$$($(1)_dir)/results/1_2_yosys.v: $$($(1)_dir)/stamps/synth $$($(1)_views)
 	@echo "== $(1): synthesis"
 	rm -f $$($(1)_dir)/results/1_*
-	$$($(1)_orfs) $$($(1)_placed_args) do-yosys-canonicalize do-yosys do-1_synth
+	$$($(1)_orfs) $$($(1)_placed_args) do-yosys-canonicalize do-yosys
+
+$$($(1)_dir)/results/1_synth.odb: $$($(1)_dir)/results/1_2_yosys.v $$($(1)_routed_views)
+	@echo "== $(1): database"
+	$$(foreach level,$$(if $$($(1)_routed_views),$(PARTITIONS)),scripts/compare_abstracts.sh \
+	  $(abspath $(BUILD))/$$(level)/views/$$(level).lef $(abspath $(BUILD))/$$(level)/views/$$(level)_final.lef &&) true
+	rm -f $$($(1)_dir)/results/1_synth.*
+	$$($(1)_orfs) do-1_synth
 
 # floorplan, macros, taps and grid
 $$($(1)_dir)/results/2_floorplan.odb: $$($(1)_dir)/results/1_synth.odb $$($(1)_dir)/stamps/floorplan
 	@echo "== $(1): floorplan"
 	rm -f $$($(1)_dir)/results/2_* $$($(1)_dir)/results/3_*
 	cp $$($(1)_sdc) $$($(1)_dir)/results/1_synth.sdc
-	$$($(1)_orfs) $$($(1)_placed_args) do-floorplan
+	$$($(1)_orfs) do-floorplan
 
 # global placement with spares and scan chains
 $$($(1)_dir)/results/3_3_place_gp.odb: $$($(1)_dir)/results/2_floorplan.odb $$($(1)_dir)/stamps/place
 	@echo "== $(1): global placement"
 	rm -f $$($(1)_dir)/results/3_*
-	$$($(1)_orfs) $$($(1)_placed_args) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # repair and detailed placement
 $$($(1)_dir)/results/3_place.odb: $$($(1)_dir)/results/3_3_place_gp.odb
 	@echo "== $(1): detailed placement"
-	$$($(1)_orfs) $$($(1)_placed_args) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # clock tree, then timing repair at both corners
 $$($(1)_dir)/results/4_cts.odb: $$($(1)_dir)/results/3_place.odb $$($(1)_dir)/stamps/cts $$($(1)_routed_views)
 	@echo "== $(1): clock tree"
-	$$(foreach level,$$(if $$($(1)_routed_views),$(PARTITIONS)),scripts/compare_abstracts.sh \
-	  $(abspath $(BUILD))/$$(level)/views/$$(level).lef $(abspath $(BUILD))/$$(level)/views/$$(level)_final.lef &&) true
 	rm -f $$($(1)_dir)/results/4_* $$($(1)_dir)/results/5_* $$($(1)_dir)/results/6_*
 	$$($(1)_closing) do-cts
 
@@ -236,7 +244,7 @@ $$($(1)_dir)/views/$(1).lib $$($(1)_dir)/views/$(1).lef &: $$($(1)_dir)/results/
 
 # hold the placed design to the floorplan and scan targets
 $(1)-check: $$($(1)_dir)/results/$(CHECK_STAGE).odb
-	$$($(1)_orfs) $$($(1)_placed_args) XBAR_CHECK_DB=$$< RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	$$($(1)_orfs) XBAR_CHECK_DB=$$< RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan run
 
 # the same targets on the routed database, where the Vt mix and spares are final
@@ -285,7 +293,7 @@ picture_lef = $(kit_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(lev
 picture: xbar_slice-place
 	XBAR_PICTURE_DB=$(BUILD)/xbar_slice/results/3_place.odb XBAR_PICTURE_DEF=$(BUILD)/xbar_slice/reports/3_place.def \
 	  openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/reports/3_place.def doc/images/xbar_slice_place.png 160 700 $(picture_lef)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/reports/3_place.def doc/images/xbar_slice_place.png 400 $(picture_lef)
 
 # Bump sources of the slice for its sign-off, from its floorplan. The
 # committed file is made by this rule and renewed after an outline or grid
@@ -294,20 +302,17 @@ picture: xbar_slice-place
 bumps: $(BUILD)/xbar_slice/results/2_floorplan.odb
 	XBAR_BUMP_DB=$< XBAR_BUMP_TOML=signoff/xbar_slice.bumps.toml openroad -no_splash -exit scripts/bump_sources.tcl
 
-# Layout picture of a routed partition, made by hand like the one above.
+# Layout picture of a routed partition, made by hand like the one above,
+# from the DEF that the final stage writes.
 .PHONY: $(addsuffix -picture,$(PARTITIONS))
 $(addsuffix -picture,$(PARTITIONS)): %-picture: $(BUILD)/%/results/6_final.odb
-	mkdir -p $(BUILD)/checks
-	XBAR_PICTURE_DB=$< XBAR_PICTURE_DEF=$(BUILD)/checks/$*_final.def openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/checks/$*_final.def doc/images/$*_route.png 400 600 $(kit_lef)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$*/results/6_final.def doc/images/$*_route.png 400 $(kit_lef)
 
 # Layout picture of the routed top, with the partitions' routed abstracts,
 # made by hand like the others.
 .PHONY: xbar_slice-picture
 xbar_slice-picture: $(BUILD)/xbar_slice/results/6_final.odb
-	mkdir -p $(BUILD)/checks
-	XBAR_PICTURE_DB=$< XBAR_PICTURE_DEF=$(BUILD)/checks/xbar_slice_final.def openroad -no_splash -exit scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/checks/xbar_slice_final.def doc/images/xbar_slice_route.png 160 700 \
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/results/6_final.def doc/images/xbar_slice_route.png 400 \
 	  $(kit_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level)_final.lef)
 
 # Continuous integration: the bench and its mutants on the RTL, the flow's
@@ -352,3 +357,4 @@ clean:
 FORCE:
 
 include tests/checks.mk
+include scripts/compare_base_layers.mk

@@ -32,8 +32,10 @@ set targets {
     pins {
       ingress_* west {M4 M6}
       egress_* east {M4 M6}
+      core_clk west {M6}
       * south {M5}
     }
+    middle_pins {core_clk west}
     faces {
       ingress {0 7} {u_quadrant_in0_out0}
       ingress {16 31} {u_quadrant_in1_out0 u_quadrant_in1_out1}
@@ -281,7 +283,11 @@ verdict pin_sides [expr { [llength $misplaced] == 0 }] \
   "$signal_pins signal pins, [llength $misplaced] off their side or layer [lrange $misplaced 0 3]"
 foreach {name side} [target_value middle_pins] {
   set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  set offset [um [expr { ([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2 }]]
+  if { $side == "west" || $side == "east" } {
+    set offset [um [expr { ([$box yMin] + [$box yMax]) / 2 - ([$die yMin] + [$die yMax]) / 2 }]]
+  } else {
+    set offset [um [expr { ([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2 }]]
+  }
   verdict middle_pin [expr { [pin_side $box] == $side && abs($offset) <= 1.0 }] \
     [format "%s %.3f um from the middle of the %s edge" $name $offset $side]
 }

@@ -10,7 +10,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call partition_views,slow)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call partition_views,fast)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call partition_views,typical)
 
-# own clock trunk, then the register branches from the tree builder
+# Own core clock distribution, then the register branches from the tree
+# builder. Chains step in stages of about 71 um, and the top's register
+# bands sit four pad stages behind the quadrant taps, the share of the
+# quadrant's own insertion that the bands' hubs and branches leave, as the
+# specification's clocking section derives.
+export XBAR_CLOCK_STAGE = 71
+export XBAR_CLOCK_PAD_STAGES = 2
+export XBAR_CLOCK_TAP_STAGES = 3
+export XBAR_CLOCK_BAND = 47
+export XBAR_CLOCK_GATE_STAGES = 3
+export XBAR_CLOCK_BRANCH_SINKS = 12
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_repair.tcl
 

@@ -6,11 +6,11 @@ read_sdc $::env(XBAR_SDC)
 source $::env(PROJECT_ROOT)/flow/common/analysis.tcl
 set block [ord::get_db_block]
 
-# Insertion delay of a partition from its slow view, the mean of the earliest
-# and latest clock tree paths, in ps.
-proc view_insertion { master } {
-  foreach file $::env(SLOW_LIB_FILES) {
-    if { [file tail $file] != "${master}_slow.lib" } {
+# Insertion delay of a partition from its view of a corner, the mean of the
+# earliest and latest clock tree paths, in ps.
+proc view_insertion { master corner } {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if { [file tail $file] != "${master}_$corner.lib" } {
       continue
     }
     set handle [open $file]
@@ -30,15 +30,15 @@ proc view_insertion { master } {
     }
     return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
   }
-  utl::error FLW 771 "No slow view of $master."
+  utl::error FLW 771 "No $corner view of $master."
 }
 
 # Mean clock arrival in ps at the capture side of the given endpoints.
-proc mean_clock_arrival { pins } {
+proc mean_clock_arrival { pins corner } {
   set sum 0.0
   set count 0
   foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] \
-    -endpoint_path_count 1 -scenes slow] {
+    -endpoint_path_count 1 -scenes $corner] {
     if { [get_name [$path_end target_clk]] != "core_clk" } {
       continue
     }
@@ -77,40 +77,26 @@ proc branch_registers { net } {
   return $registers
 }
 
-# Put a chain of count clock buffers in front of the input of inst, with the
-# trunk's own buffer procedure from the step before the tree.
-proc pad_buffer { inst count } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      set input $iterm
-    }
-  }
-  lassign [$inst getLocation] x y
-  set net [$input getNet]
-  for { set index 0 } { $index < $count } { incr index } {
-    set net [trunk_buffer [$inst getName]_pad[incr ::slice_pad_count] $x $y $net]
-  }
-  $input connect $net
-}
-
-# Pad every tap and branch so that each partition's registers, behind its
-# pin and view insertion, and the top's registers are clocked together. The
-# second round corrects what the estimate of a buffer's delay missed.
-set ::slice_pad_count 0
-set stage_delay 21.0
-for { set round 1 } { $round <= 2 } { incr round } {
-  estimate_parasitics -placement
-  set arrivals {}
+# Report each node's partition, behind its tap and view insertion, beside
+# the mean arrival of the top's registers on its bands, at both corners. The
+# distribution is balanced by its structure, so nothing is padded here.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spread {}
   foreach node $::slice_trunk_nodes {
     lassign $node name node_y tap_net branch_nets node_net
     set inst [$block findInst $name]
-    set partition [mean_clock_arrival [get_pins -filter "direction == input" $name/*]]
-    if { $partition == "" } {
-      utl::error FLW 772 "No timed input of $name on core_clk."
+    set partition ""
+    if { $inst != "NULL" } {
+      set partition [mean_clock_arrival [get_pins -filter "direction == input" $name/*] $corner]
+      if { $partition == "" } {
+        utl::error FLW 772 "No timed input of $name on core_clk."
+      }
+      # The capture arrivals carry the early derate, and the view's insertion
+      # takes it too, so that both sides compare at the same derate.
+      set partition [expr { $partition + 0.95 * [view_insertion [[$inst getMaster] getName] $corner] }]
+      lappend spread $partition
     }
-    # The capture arrivals carry the early derate, and the view's insertion
-    # takes it too, so that both sides compare at the same derate.
-    set partition [expr { $partition + 0.95 * [view_insertion [[$inst getMaster] getName]] }]
     set tops {}
     foreach branch_net $branch_nets {
       # Spare flops have only their scan input timed, so it counts too.
@@ -118,60 +104,19 @@ for { set round 1 } { $round <= 2 } { incr round } {
       foreach register [branch_registers [$block findNet $branch_net]] {
         lappend pins {*}[get_pins -quiet $register/D] {*}[get_pins -quiet $register/SI]
       }
-      lappend tops [mean_clock_arrival $pins]
-    }
-    lappend arrivals [list $name $partition $tops]
-  }
-  set target 0.0
-  foreach arrival $arrivals {
-    lassign $arrival name partition tops
-    set target [expr { max($target, $partition) }]
-    foreach top $tops {
-      set target [expr { max($target, $top == "" ? 0.0 : $top) }]
-    }
-  }
-  # The delay that a node's tap and branches all need goes in front of its
-  # node buffer, so that a partition and the top's registers beside it share
-  # it, and the timer removes its variation from the paths between them.
-  set added 0
-  foreach arrival $arrivals node $::slice_trunk_nodes {
-    lassign $arrival name partition tops
-    lassign $node name node_y tap_net branch_nets node_net
-    set tap [expr { round(($target - $partition) / $stage_delay) }]
-    set branches {}
-    set timed {}
-    foreach top $tops {
-      if { $top == "" } {
-        lappend branches ""
-      } else {
-        lappend branches [expr { round(($target - $top) / $stage_delay) }]
-        lappend timed $top
+      set top [mean_clock_arrival $pins $corner]
+      if { $top != "" } {
+        lappend tops $top
+        lappend spread $top
       }
     }
-    set shared [tcl::mathfunc::min $tap {*}[lsearch -all -inline -not -exact $branches ""]]
-    set shared [expr { max(0, $shared) }]
-    if { $shared > 0 } {
-      pad_buffer [[[$block findNet $node_net] getFirstOutput] getInst] $shared
-    }
-    if { $tap - $shared > 0 } {
-      pad_buffer [[[$block findNet $tap_net] getFirstOutput] getInst] [expr { $tap - $shared }]
-    }
-    set padded 0
-    foreach branch $branches branch_net $branch_nets {
-      if { $branch != "" && $branch - $shared > 0 } {
-        pad_buffer [[[$block findNet $branch_net] getFirstOutput] getInst] [expr { $branch - $shared }]
-        incr padded [expr { $branch - $shared }]
-      }
-    }
-    incr added [expr { max(0, $tap) + $padded }]
-    set span [expr { [llength $timed] > 0 ? [format "%.1f to %.1f ps" \
-      [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed]] : "none" }]
-    puts [format "Clock tree: round %d, %s at %.1f ps with its insertion, target %.1f, %d shared pads, %d tap pads, %d branches at %s, %d branch pads" \
-      $round $name $partition $target $shared [expr { $tap - $shared }] [llength $branch_nets] $span $padded]
+    set span [expr { [llength $tops] > 0 ? [format "%.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$tops] [tcl::mathfunc::max {*}$tops]] : "none" }]
+    set own [expr { $partition == "" ? "no partition" : [format "partition at %.1f ps with its insertion" $partition] }]
+    puts [format "Clock tree: %s, %s node, %s, %d branches at %s" $corner $name $own [llength $tops] $span]
   }
-  if { $added == 0 } {
-    break
-  }
+  puts [format "Clock tree: %s, partitions and bands within %.1f to %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 }
 
 # The nets across the partitions, held since placement, are released for

@@ -53,50 +53,6 @@ foreach inst [$block getInsts] {
 }
 puts "Schedule stages: $released registers released"
 
-# A port that faces a partition pin within 30 um, as each request and grant
-# port faces the arbiter, loses its buffer and meets the pin through the
-# strip alone. The buffer's 20 ps put the request inputs under their budget.
-set removed 0
-foreach bterm [$block getBTerms] {
-  set port_net [$bterm getNet]
-  if { $port_net == "NULL" || [$port_net getSigType] != "SIGNAL" || [llength [$port_net getITerms]] != 1 } {
-    continue
-  }
-  set buffer [[lindex [$port_net getITerms] 0] getInst]
-  if { ![regexp {^(input|output)[0-9]+$} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]] } {
-    continue
-  }
-  set inner_net ""
-  foreach iterm [$buffer getITerms] {
-    if { [$iterm getNet] != "NULL" && [$iterm getNet] != $port_net && [[$iterm getNet] getSigType] == "SIGNAL" } {
-      set inner_net [$iterm getNet]
-    }
-  }
-  if { $inner_net == "" || [llength [$inner_net getITerms]] != 2 || [llength [$inner_net getBTerms]] != 0 } {
-    continue
-  }
-  set pin ""
-  foreach iterm [$inner_net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set pin $iterm
-    }
-  }
-  if { $pin == "" } {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found port_x port_y
-  lassign [$pin getAvgXY] found pin_x pin_y
-  if { abs($pin_x - $port_x) + abs($pin_y - $port_y) > 30 * $dbu } {
-    continue
-  }
-  $pin disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $inner_net
-  $pin connect $port_net
-  incr removed
-}
-puts "Port buffers: $removed removed beside the partitions"
-
 # Global placement left the buffers of the south scan ports beside the
 # quadrants' pins, up to 700 um from their ports, so that one output buffer
 # drove the whole wire with 1.8 ns of slew. Every port buffer that stands

@@ -35,22 +35,30 @@ proc port_lane_pins { prefix first count } {
   return $pins
 }
 
+# The core clock enters at the middle of the west edge, near the root of
+# the top's distribution.
+set die [$block getDieArea]
+set clock_y [expr { ([$die yMin] + [$die yMax]) / 2.0 / $dbu }]
+place_edge_pins [port_bits core_clk] west M6 [expr { $clock_y - 0.5 }] [expr { $clock_y + 0.5 }]
+
 # Ingress faces the rows whose quadrants take it, lowest input to the north.
+# Each span keeps 1 um clear of the row's ends, so that a pin moved to its
+# nearest free track still faces the row.
 lassign [row_span 1] bottom top
-place_edge_pins [port_lane_pins ingress 0 8] west {M4 M6} $bottom $top
+place_edge_pins [port_lane_pins ingress 0 8] west {M4 M6} [expr { $bottom + 1 }] [expr { $top - 1 }]
 set bottom [lindex [row_span 3] 0]
 set top [lindex [row_span 2] 1]
-place_edge_pins [port_lane_pins ingress 16 16] west {M4 M6} $bottom $top
+place_edge_pins [port_lane_pins ingress 16 16] west {M4 M6} [expr { $bottom + 1 }] [expr { $top - 1 }]
 lassign [row_span 4] bottom top
-place_edge_pins [port_lane_pins ingress 8 8] west {M4 M6} $bottom $top
+place_edge_pins [port_lane_pins ingress 8 8] west {M4 M6} [expr { $bottom + 1 }] [expr { $top - 1 }]
 
 # Egress faces the row pair that merges it.
 set bottom [lindex [row_span 2] 0]
 set top [lindex [row_span 1] 1]
-place_edge_pins [port_lane_pins egress 0 16] east {M4 M6} $bottom $top
+place_edge_pins [port_lane_pins egress 0 16] east {M4 M6} [expr { $bottom + 1 }] [expr { $top - 1 }]
 set bottom [lindex [row_span 4] 0]
 set top [lindex [row_span 3] 1]
-place_edge_pins [port_lane_pins egress 16 16] east {M4 M6} $bottom $top
+place_edge_pins [port_lane_pins egress 16 16] east {M4 M6} [expr { $bottom + 1 }] [expr { $top - 1 }]
 
 # requests and grants under the arbiter, in its own pin order
 set arbiter_left [expr { $core_left + [dict get $strips west] + ($quadrant_width - $arbiter_width) / 2 }]
@@ -68,12 +76,12 @@ proc request_grant_pins { first count } {
 place_edge_pins [request_grant_pins 0 16] south M5 [expr { $arbiter_left + 2 }] [expr { $arbiter_middle - 1 }]
 place_edge_pins [request_grant_pins 16 16] south M5 [expr { $arbiter_middle + 1 }] [expr { $arbiter_right - 2 }]
 
-# ring input, clocks, resets and scan in west of the arbiter
+# ring input, ring clock, resets and scan in west of the arbiter
 set pins [concat \
   [port_bits ring_in_valid] [port_bits ring_in_write] [port_bits ring_in_ack] \
   [port_bits ring_in_hop 0 3] [port_bits ring_in_address 0 8] [port_bits ring_in_data 0 32] \
   [port_bits ring_rst_n] [port_bits ring_clk] [port_bits core_rst_n] [port_bits scan_en] \
-  [port_bits scan_in 0 57] [port_bits core_clk]]
+  [port_bits scan_in 0 57]]
 place_edge_pins $pins south M5 $core_left [expr { $arbiter_left - 2 }]
 
 # scan out and ring output east of the arbiter
