@@ -1060,28 +1060,58 @@ top's flat timing checks each hop.
 Clocking
 ========
 
-Both clocks enter at the south edge. The top builds a spine of buffers up the
-west strip from the ``core_clk`` port, with a node in each channel or strip
-below a partition, where that partition's clock pin sits at the middle of its
-south edge. The arbiter's node lies in the 10 um strip below it. At each node a
-node buffer drives a tap buffer beside the partition's clock pin and a feeder
-in each strip, because a partition leaves no horizontal layer for a clock net
-to cross it. The strips are cut into bands 45 um tall, and the column's
-channels and strips form one band each. The registers of a band hang on one
-branch buffer at their centre and its clock gates on another, driven by the
-feeder of the nearest node on their side. The tree builder builds the branches
-below these buffers.
+``core_clk`` enters at the middle of the west edge and ``ring_clk`` at the
+south edge. The top distributes ``core_clk`` by a structure of its own, built
+before the tree builder runs, which is balanced by construction rather than
+by padding: every path of the same kind has the same buffers
+(``BUFx12_ASAP7_75t_L``) and the same wire, so it keeps its balance at every
+corner.
 
-After the tree, the taps and branches are padded with clock buffers until the
-mean arrival of every branch's registers matches that of every partition's
-registers, taken as the arrival at the partition's pin plus the insertion
-delay that its timing view gives. The delay that all taps and branches of a
-node need is put in front of its node buffer, so that a partition and the top
-registers beside it share that part of the tree and the timer removes its
-variation from the paths between them. The ring clock reaches each partition's
-pin through a chain and a tap of its own, with the stage count of the longest,
-and feeds the top's own ring registers through a chain of its own. The SRAM
-clock pins join the register tree of their partition.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Structure
+   * - Root
+     - One buffer in the west strip, midway between the nodes of rows 4 and 1
+       (y = 421 um), 66 um from the clock pin.
+   * - Chains
+     - One chain from the root to a node in each channel or strip below a
+       partition and one in the north strip. Each stage is about 71 um long.
+       The four quadrant chains have four stages each. A chain to a nearer node
+       swings across the strip on alternate stages, so that it keeps the same
+       length. The chains to the arbiter and north nodes have six stages.
+   * - Taps
+     - At each partition node, three delay buffers and a tap buffer beside the
+       partition's clock pin (the middle of its south edge).
+   * - Pads and hubs
+     - At each node, two pad stages (none at the arbiter and north nodes,
+       whose chains are two stages longer), then a hub pair into each strip,
+       142 um long on both sides.
+   * - Leaves
+     - Four leaves per strip and node, at 23.5 um and 70.5 um above and below
+       the node.
+   * - Branches
+     - Every register and clock gate hangs on a branch of its nearest leaf on
+       its side (channel registers on the west leaves). Registers and clock
+       gates take separate branches of at most 24 sinks, and a register branch
+       has three delay buffers in front, because a gated register sits behind
+       its clock gate and that gate's own tree. The tree builder builds below
+       the branches.
+
+The tap delay and pads set the two sides equal. A quadrant's registers sit
+behind its tap and its own tree (about 310 ps at SS, from its timing view),
+while the top's registers sit behind the pads, a hub pair, a leaf, a branch
+and one level of the tree builder. The arbiter's tree is about 75 ps shorter
+than the quadrant's, which its chain's two extra stages make up.
+
+Route-12's clock tree step measured, at SS and at FF, the mean arrival of
+every partition's registers (from the tap arrival and the view's insertion)
+and of every branch's registers. The ring clock reaches each partition's pin
+through a chain and a tap of its own, with the stage count of the longest, and
+the top's own ring registers through a chain whose end the tree builder
+buffers. The SRAM clock pins join the register tree of their partition.
 
 The tree of ``core_clk`` must reach every register of a level within 80 ps
 of skew at SS, and every register of the slice, read flat, within 100 ps, with
@@ -1110,18 +1140,20 @@ Power and IR drop
 
 A partition has M1 rails and M5 and M6 straps, and the SRAM supply pins (M4)
 are tied through M5. Its supply pins are its M6 straps. The top lays M7 straps
-onto them and an M8 and M9 mesh above. The slice is fed from the fabric chip's
-bump array, with a VDD and a VSS bump at most 50 um apart and one bump over
-each SRAM field. Each bump is given to sign-off as source points along the M9
-straps under its pad.
+onto them, with a via array at every crossing, and an M8 and M9 mesh above.
+The slice is fed from the fabric chip's bump array, whose VDD bumps lie on a
+50 um square grid with a VSS bump at the centre of each square. Every bump
+therefore has a bump of the other rail 35 um away, and the SRAM field of each
+quadrant (about 50 x 170 um) has bumps of both rails over it.
 
-In a quadrant, each SRAM has M5 straps of its own at a 1.08 um pitch over
-its area and a halo (0.5 um at the sides, 0.3 um below and 0.4 um above),
-and the core straps stop at that halo. An SRAM channel that the 5.4 um strap
-pitch misses gets a strap pair of its own, and each SRAM's clock buffer
-stands under a core VDD strap. A clock buffer left at the row end beside its
-SRAM drew its current along up to 4 um of rail and read 0.80% of drop
-(route-9), against 0.46% at most with these rules (route-10).
+Each pad is taken as a 20 um square that feeds every M9 strap of its net under
+it. ``scripts/bump_sources.tcl`` gives sign-off each pad as source points every
+2 um along those straps, leaves out a pad that would overhang the die, and
+stops if a pad covers no strap of its net. After a change of outline or grid,
+you regenerate the sources with ``make bumps``.
+
+Drop budget
+-----------
 
 A partition's drop adds to the top's drop at its supply pins, so the 3% per
 rail is split between the levels.
@@ -1149,9 +1181,140 @@ Liberty adds clock energy of about 5.4 mW per macro at 1 GHz (2 clocks at
 a Liberty copy, made at build time, whose internal power and leakage are zero,
 so that 1.5 mW is its whole figure. The 16 SRAMs of a quadrant then draw 24 mW,
 or 1.25 W/mm2 averaged over the quadrant's core, and the four quadrants draw
-96 mW. The logic's share comes from the workload's activity and is measured at
-the first routed run.
+96 mW. The logic's share comes from the workload's activity. In route-11 a
+quadrant drew 130.0 mW in its own sign-off run, 106 mW of it in logic, and
+the slice 624.7 mW.
 
+Partition grid
+--------------
+
+In a quadrant, each SRAM has M5 straps of its own at a 1.08 um pitch over
+its area and a halo (0.5 um at the sides, 0.3 um below and 0.4 um above),
+and the core straps stop at that halo. An SRAM channel that the 5.4 um strap
+pitch misses gets a strap pair of its own, and each SRAM's clock buffer
+stands under a core VDD strap. A clock buffer left at the row end beside its
+SRAM drew its current along up to 4 um of rail and read 0.80% of drop
+(route-9), against 0.46% at most with these rules (route-10).
+
+Top grid
+--------
+
+The quadrants set the grid. A quadrant's 130.0 mW is 6.1 W/mm2 over its
+outline, twice the 3.1 W/mm2 of the die as a whole. At 0.7 V this is 8.7 uA
+per um2, so a bump over a quadrant carries the 2,500 um2 around it, or
+21.7 mA. The top's share of 2.5% is 17.5 mV.
+
+M8 and M9 have 0.401 ohm per square in sign-off. Straps of width w at pitch p
+for one net conduct like a sheet of 0.401 p / w ohm per square. Straps of
+1.6 um at 25 um (route-11) make 6.3 ohm per square on each layer, or 3.4
+together with M7 vertically or the partitions' M6 horizontally. With 20 um
+pads that grid reads 3.6% on both rails, most of it in the M8 and M9 mesh.
+For a fixed bump grid the drop scales with the sheet resistance. The same
+1.6 um straps at a 10 um pitch give 2.5 ohm per square, or 1.9 with M7 or M6,
+which predicts 2.0%. The pitch divides the bump pitch. The VDD straps on M9 lie
+at multiples of 10 um on the die and the VSS straps 5 um east of them, so that
+every pad covers exactly two straps of its net, against one before. Straps of
+2.0 um, the widest that the kit allows on these layers, would gain only about
+0.2 point, and 1.6 um is the width that passed DRC in route-11.
+
+M7 keeps 0.544 um at 10.8 um, because the top routes its signals on M7 and
+the straps already take 10% of it. Its share of the drop is small: M8 crosses
+it every 10 um, and a quadrant's current leaves through 363 arrays of 28 cuts
+for each net, about 0.5 mA and 0.15 mV each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 18 40
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Direction
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - horizontal
+     - rails of the top's own cells
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - vertical, horizontal
+     - the strips and channels
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     - joins every M6 strap of every partition
+   * - M8
+     - 1.6
+     - 10.0
+     - horizontal
+     - mesh
+   * - M9
+     - 1.6
+     - 10.0
+     - vertical
+     - mesh and supply pins, under the pads
+
+The grid was tried on the routed top of route-11, rebuilt with pdngen on a
+copy, with sign-off's powers and resistances. The figures are estimates,
+because each SRAM counts a fixed 1.5 mW. Sign-off attaches each partition's
+power to one node, which its solver ties through 1 mohm to the centre of each
+of the partition's M6 pin rectangles. Each strap's current then runs along M6
+from the strap's centre and ends to the nearest M7 straps. The own runs in the
+table spread that current along the straps every 1.08 um instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 10 10
+
+   * - Grid
+     - Sources
+     - Analysis
+     - VDD
+     - VSS
+   * - route-11
+     - 5 points on one strap for each bump
+     - sign-off
+     - 4.40%
+     - 5.25%
+   * - route-11
+     - 5 points on one strap for each bump
+     - own, spread
+     - 4.48%
+     - 3.96%
+   * - route-11
+     - 20 um pads
+     - own, spread
+     - 3.64%
+     - 3.55%
+   * - M8 and M9 at 2.0 um and 10 um
+     - 20 um pads
+     - own, spread
+     - 1.12%
+     - 1.23%
+   * - M8 and M9 at 2.0 um and 10 um
+     - 20 um pads
+     - sign-off
+     - 1.81%
+     - 2.08%
+   * - M8 and M9 at 1.6 um and 10 um
+     - 20 um pads
+     - own, spread
+     - 1.33%
+     - 1.47%
+   * - M8 and M9 at 1.6 um and 10 um
+     - 20 um pads
+     - sign-off
+     - 1.96%
+     - 2.33%
+
+Every crossing of a partition's M6 strap with a top M7 strap has its via
+array, so a partition's current does enter over its whole area. The one-node
+model reads up to 1.3 points more than the spread current (VSS on the route-11
+grid), and 0.6 point on VDD and 0.9 on VSS on the new grid. Sign-off's figure
+on the new grid is within the top's 2.5% share all the same.
 
 Scan
 ====
