@@ -33,16 +33,27 @@ $(addsuffix -timing,$(LEVELS)): %-timing: $(BUILD)/%/results/6_final.odb
 
 flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/results/6_final.odb)
 	$(timing_env) XBAR_FLAT_TOP=xbar_slice XBAR_FLAT_PARTITIONS='$(PARTITIONS)' \
+	  XBAR_FLAT_PARTITION_SDCS='$(foreach level,$(PARTITIONS),constraints/$(level).func.sdc)' \
 	  XBAR_FLAT_SDC=constraints/xbar_slice.func.sdc XBAR_FLAT_REPORTS=$(BUILD)/checks/flat \
 	  sta -no_splash -exit scripts/flat_timing.tcl
 
-# The check must fail on the routed arbiter timed at a clock it cannot meet.
-flat-timing-bad: $(BUILD)/xbar_arbiter/results/6_final.odb
+# The check must fail on the routed arbiter timed at a clock it cannot meet,
+# and on the slice with the arbiter's hold exception for its ring-to-core
+# transfers left out, where the transfer's synchronizer must be the worst hold
+# endpoint.
+flat-timing-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/results/6_final.odb) tests/cases/flat_timing_bad_exception.sed
 	mkdir -p $(BUILD)/checks
 	! $(timing_env) XBAR_FLAT_TOP=xbar_arbiter XBAR_FLAT_PARTITIONS= \
 	  XBAR_FLAT_SDC=tests/cases/flat_timing_bad_xbar_arbiter.sdc XBAR_FLAT_REPORTS=$(BUILD)/checks/timing_bad \
 	  sta -no_splash -exit scripts/flat_timing.tcl | tee $(BUILD)/checks/timing_bad.log
 	grep -q "^FAIL setup at slow" $(BUILD)/checks/timing_bad.log
+	sed -f tests/cases/flat_timing_bad_exception.sed constraints/xbar_arbiter.func.sdc \
+	  > $(BUILD)/checks/flat_bad_xbar_arbiter.sdc
+	! $(timing_env) XBAR_FLAT_TOP=xbar_slice XBAR_FLAT_PARTITIONS='$(PARTITIONS)' \
+	  XBAR_FLAT_PARTITION_SDCS='constraints/xbar_quadrant.func.sdc $(BUILD)/checks/flat_bad_xbar_arbiter.sdc' \
+	  XBAR_FLAT_SDC=constraints/xbar_slice.func.sdc XBAR_FLAT_REPORTS=$(BUILD)/checks/flat_bad \
+	  sta -no_splash -exit scripts/flat_timing.tcl | tee $(BUILD)/checks/flat_bad.log
+	grep -q "^FAIL hold at slow: .* at u_arbiter/u_registers\.u_transfer\." $(BUILD)/checks/flat_bad.log
 
 # Static drop of the top and the worst partition against the rail's limit,
 # from the sign-off reports of the levels. Both faulty cases must fail.
