@@ -349,7 +349,7 @@ signoff-levels: $(addsuffix -gds,$(LEVELS)) $(addsuffix -final-views,$(PARTITION
 	signoff run signoff/xbar_slice.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_slice
 
 signoff-checks: four-state four-state-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
-  $(addsuffix -timing,$(LEVELS)) $(addsuffix -final-check,$(LEVELS))
+  $(addsuffix -timing,$(PARTITIONS)) $(addsuffix -final-check,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -13,6 +13,10 @@ A blocker breaks the function or a target in normal operation. A serious
 finding breaks it in a special case such as a reset or a mode change. A minor
 finding is a budget or an estimate that was wrong without yet doing harm.
 
+The top's core clock distribution was redesigned during closure and reviewed
+the same way, by one reviewer who saw only the requirements and the changed
+plan. Its findings are rows 19 to 24.
+
 You run the bench runs by the names that the testbench gives them. Sign-off
 items are named by their check, and the B0 items come with the B0 change.
 
@@ -260,3 +264,61 @@ table says, and each answer was run as stated. The fixes of cases 15, 16 and
        delay-line entry's valid bits now count only while it is pending.
      - ``offset`` run, whose burst part writes the three registers back to
        back under traffic and then resets the ring in traffic
+   * - 19
+     - The clocking section balanced a quadrant register against a top
+       register without stage delays. Read literally, two pad stages had to
+       stand for 310 ps, and the arbiter's top branches came 220 ps early.
+     - serious
+     - The section now gives each stage's cell, wire and delay at SS from the
+       route-12 tree step, and the sum on each side (721 and 699 ps).
+     - the tree step's report of every partition and branch at SS and FF
+       (route-12: 637 to 722 ps and 402 to 465 ps)
+   * - 20
+     - The 400 ps per-level insertion limit applied to the top, whose
+       registers are balanced to the partitions at about 700 ps, and a
+       quadrant at its own limit would break the 750 ps flat limit.
+     - serious
+     - The 400 ps limit now applies to a partition from its clock pin, and
+       the flat limit is 800 ps: the quadrant pin's arrival of about 390 ps
+       plus the quadrant's 400 ps. The top has no timing target of its own.
+     - ``make flat-timing`` and each partition's ``make LEVEL-timing``
+   * - 21
+     - The partitions' and branches' mean arrivals already span 85 ps, and a
+       quadrant's own tree reaches 46 ps past its mean, so the flat skew
+       reaches about 131 ps against 100 ps.
+     - serious
+     - None in the distribution. The quadrant's own skew (94.2 ps against 80)
+       is the larger part and needs the quadrant's tree rebuilt. Both stay
+       open with their figures.
+     - ``make flat-timing`` and ``make xbar_quadrant-timing``
+   * - 22
+     - The north node lies 473 um from the root, which six 71 um stages do
+       not cover, and the leaves of the arbiter and north nodes that fall
+       outside the core leave their hubs lighter than the others.
+     - minor
+     - The north chain's six stages are 79 um each, which the section now
+       states. A hub with fewer leaves is left as it is, because it drives
+       about 15 ps early and its branches stay inside the port-register
+       spread.
+     - the tree step's report and sign-off ``clocks``
+   * - 23
+     - The flat check derates the top's share of a partition's clock path
+       (about 13 ps at SS for a quadrant, 18 ps for the arbiter), which no
+       partition budget holds, because every budget split adds up to the
+       period.
+     - serious
+     - None in the budgets. The top's repairs and the flat check see the
+       derate, and a miss there is a flat-timing miss.
+     - ``make flat-timing``
+   * - 24
+     - The request and grant registers are the arbiter's, whose mean arrival
+       is not the top's reference, so a link controller aligned to the top's
+       mean can be up to 65 ps off the arbiter's port registers.
+     - serious
+     - The arbiter's registers are balanced to the top's within the tree
+       step's report (690.8 ps against a 637 to 722 ps spread at SS), and the
+       request and grant budgets are timed flat and by sign-off against the
+       top's reference with the arbiter's view.
+     - sign-off ``slack`` on ``request_*`` and ``grant_*``, and ``make
+       flat-timing``
+

@@ -1100,26 +1100,88 @@ corner.
        its clock gate and that gate's own tree. The tree builder builds below
        the branches.
 
-The tap delay and pads set the two sides equal. A quadrant's registers sit
-behind its tap and its own tree (about 310 ps at SS, from its timing view),
-while the top's registers sit behind the pads, a hub pair, a leaf, a branch
-and one level of the tree builder. The arbiter's tree is about 75 ps shorter
-than the quadrant's, which its chain's two extra stages make up.
+The stages and their delays at SS, late, after the tree step of route-12,
+are these. The fast corner scales every stage by about 0.64.
 
-Route-12's clock tree step measured, at SS and at FF, the mean arrival of
-every partition's registers (from the tap arrival and the view's insertion)
-and of every branch's registers. The ring clock reaches each partition's pin
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Stage
+     - Cell and wire
+     - Delay at SS (ps)
+   * - Port to root output
+     - driving cell, 66 um, root buffer
+     - 104
+   * - Chain stage
+     - buffer and 71 um (79 um to the north node)
+     - 47
+   * - Node buffer
+     - buffer beside the last chain stage
+     - 30
+   * - Tap delay stage
+     - buffer beside the tap
+     - 24
+   * - Tap
+     - buffer and 65 um to the partition pin
+     - 32
+   * - Pad stage
+     - buffer and 71 um into the strip and back
+     - 52
+   * - Hub stage
+     - buffer and 71 um
+     - 49
+   * - Leaf
+     - buffer and up to 71 um along the strip
+     - 30
+   * - Register delay stage
+     - buffer beside the leaf
+     - 25
+
+A quadrant's registers therefore sit behind the root, four chain stages, the
+node buffer, three tap delays, the tap and the quadrant's own tree (about 310
+ps at SS from its view, 0.95 of it early): about 104 + 188 + 30 + 72 + 32 +
+295 = 721 ps, with the tree builder's levels not counted. The top's ungated
+registers sit behind the same root, chain and node, then two pads, a hub
+pair, a leaf, three register delays, a branch and the tree builder's level:
+about 104 + 188 + 30 + 104 + 98 + 30 + 75 + 35 + 35 = 699 ps, and a gated
+register sits behind a branch, its clock gate and that gate's tree in place of
+the three delays. The arbiter's tree is about 75 ps shorter than the
+quadrant's, which its chain's two extra stages (94 ps) make up, and its two
+missing pads keep its top branches on the same total. The chains that zig-zag
+(rows 2 and 3) reach their nodes 11 to 21 ps after the straight ones, because
+each of their stages runs in both directions, so the partitions' arrivals
+spread by about 20 ps.
+
+The clock tree step reports, at SS and at FF, the mean arrival of every
+partition's registers (from the tap arrival and the view's insertion) and of
+every branch's registers. In route-12 they lay within 637 to 722 ps at SS and
+402 to 465 ps at FF. The ring clock reaches each partition's pin
 through a chain and a tap of its own, with the stage count of the longest, and
 the top's own ring registers through a chain whose end the tree builder
 buffers. The SRAM clock pins join the register tree of their partition.
 
-The tree of ``core_clk`` must reach every register of a level within 80 ps
-of skew at SS, and every register of the slice, read flat, within 100 ps, with
-an insertion delay of at most 400 ps. The setup margin of the repairs and the
-hold repair absorb skew of that size, and a longer insertion delay would widen
-the variation between the partition views and the routed top. The project's
-timing script checks both at each level and flat, from the routed netlists
-and their parasitics.
+The tree of ``core_clk`` must reach every register of a partition within 80
+ps of skew at SS, with an insertion delay from its clock pin of at most 400
+ps, and every register of the slice, read flat, within 100 ps of skew, with
+an insertion delay from the ``core_clk`` port of at most 800 ps. The top has
+no limit of its own apart from the flat one, because its registers are
+balanced to the partitions'. The setup margin of the repairs and the hold repair absorb skew
+of that size, and a longer insertion delay would widen the variation between
+the partition views and the routed top. The project's timing script checks
+both at each level and flat, from the routed netlists and their parasitics.
+
+The flat insertion limit follows from the floorplan. The clock pins of rows 4
+and 1 lie 567 um apart, so one of them is at least 284 um from any root. At
+SS a chain covers that in four stages of about 45 ps, and the pin, root and
+tap buffers add about 70 ps, so the nearest structure reaches the farthest
+quadrant pin about 250 ps after the clock port. The quadrant's own tree adds
+up to 356 ps (route-10), so its latest register sits at least 600 ps after
+the port, and no distribution can meet 400 ps for the slice. The top's own
+registers need the pads, hub pair, leaf and branch to reach the strips, which
+the tap's three delay stages match, so the quadrant's pin comes at about 390
+ps. A quadrant at its own limit of 400 ps then ends at about 790 ps, and the
+flat limit is 800 ps.
 
 The top's port budgets count from the mean clock arrival at its registers,
 which lies one insertion delay after the ``core_clk`` pin. A link controller

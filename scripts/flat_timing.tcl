@@ -9,7 +9,7 @@ file mkdir $reports
 # Limits of the specification (section Clocking), in ps at SS. A single
 # level is held to the level's skew, the slice to the flat one.
 set skew_limit [expr { [llength $::env(XBAR_FLAT_PARTITIONS)] > 0 ? 100.0 : 80.0 }]
-set insertion_limit 400.0
+set insertion_limit [expr { [llength $::env(XBAR_FLAT_PARTITIONS)] > 0 ? 800.0 : 400.0 }]
 
 set failures {}
 

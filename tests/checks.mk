@@ -17,7 +17,9 @@ scan-shift-bad: $(BUILD)/xbar_quadrant/results/3_place.odb
 	CHECKS_BUILD=$(BUILD)/checks SCAN_RESULTS=$(BUILD) tests/scan_shift.sh --bad tests/cases/scan_shift_bad_xbar_quadrant.tcl
 
 # Timing of routed levels in sta, from each level's final netlist and
-# parasitics: one level alone, or the slice with every partition instance.
+# parasitics: one partition alone, or the slice with every partition
+# instance. The slice has no target of its own, because alone its partitions
+# would be empty boxes, and flat-timing times it with them.
 kit_libs = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/xbar_arbiter/closing.mk print-$(1) | sed 's/^$(1): *//')
 timing_env = WC_NLDM_LIB_FILES='$(call kit_libs,WC_NLDM_LIB_FILES) $(call twin_libs,SS)' \
@@ -25,9 +27,9 @@ timing_env = WC_NLDM_LIB_FILES='$(call kit_libs,WC_NLDM_LIB_FILES) $(call twin_l
   XBAR_FLAT_MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
   XBAR_BUILD=$(abspath $(BUILD))
 
-.PHONY: flat-timing flat-timing-bad $(addsuffix -timing,$(LEVELS))
+.PHONY: flat-timing flat-timing-bad $(addsuffix -timing,$(PARTITIONS))
 
-$(addsuffix -timing,$(LEVELS)): %-timing: $(BUILD)/%/results/6_final.odb
+$(addsuffix -timing,$(PARTITIONS)): %-timing: $(BUILD)/%/results/6_final.odb
 	$(timing_env) XBAR_FLAT_TOP=$* XBAR_FLAT_PARTITIONS= XBAR_FLAT_SDC=constraints/$*.func.sdc \
 	  XBAR_FLAT_REPORTS=$(BUILD)/checks/timing_$* sta -no_splash -exit scripts/flat_timing.tcl
 
