@@ -348,7 +348,7 @@ signoff-levels: $(addsuffix -gds,$(LEVELS)) $(addsuffix -final-views,$(PARTITION
 	signoff run signoff/xbar_arbiter.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_arbiter
 	signoff run signoff/xbar_slice.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_slice
 
-signoff-checks: four-state four-state-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
+signoff-checks: four-state four-state-bad bench bench-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
   $(addsuffix -timing,$(PARTITIONS)) $(addsuffix -final-check,$(LEVELS))
 
 clean:

@@ -135,8 +135,7 @@ module xbar_tb;
   );
 
   // A model-only run loops the model's outputs back in place of the slice's. It checks the
-  // model and the bench against the line cards' and scoreboard's own rules, for instance
-  // in B0, which the RTL does not yet have.
+  // model and the bench against the line cards' and scoreboard's own rules alone.
   assign egress_valid = model_only ? model_egress_valid : slice_egress_valid;
   assign egress_sop = model_only ? model_egress_sop : slice_egress_sop;
   assign egress_data = model_only ? model_egress_data : slice_egress_data;
@@ -384,9 +383,21 @@ module xbar_tb;
   task automatic start_up(input int start_offset);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+
+    // hold the cards' messages until the slice accepts them (edge R+2)
+    line_cards.reset_begin(cycle + 3);
     repeat (4) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+
+    // Write another offset while the core is still in reset, so that the core takes it as the
+    // reset ends. Written later, it would hold matching off and realign the lanes, which
+    // empties the FIFOs of any cell wrongly kept from the last holdoff edge.
+    if (start_offset != OFFSET_RESET) begin
+      ring_write(0, ADDRESS_OFFSET, start_offset, 1'b1);
+      ring_write(0, ADDRESS_CONTROL, 32'h1, 1'b1);
+      settle();
+    end
     @(negedge core_clk);
     core_rst_n = 1'b1;
     slot_origin = cycle + 3;
@@ -394,10 +405,7 @@ module xbar_tb;
     line_cards.active = 1'b1;
     holdoff_edge_cells(cycle + 1, 0, -1);
     $display("resets released, first slot at cycle %0d", slot_origin);
-    if (start_offset != OFFSET_RESET) begin
-      ring_write(0, ADDRESS_OFFSET, start_offset, 1'b1);
-    end
-    set_matching(1'b1);
+    if (start_offset == OFFSET_RESET) set_matching(1'b1);
     offset = start_offset;
   endtask
 
@@ -545,40 +553,50 @@ module xbar_tb;
 
   // round-robin service of contended outputs
   int contended_output [PORTS];
-  int last_grant_slot [PORTS];
   int previous_input [PORTS];
   int group_size [PORTS];
+  int contended_grants [PORTS];
+  longint last_contended_grant [PORTS];
+  longint grant_deadline [PORTS];
+  bit deadline_missed [PORTS];
   int contended_wait_max;
   bit watch_contention;
 
+  // Every contended input must be granted by its deadline, which starts 8k+9 cycles after its
+  // request and moves to 8k cycles after each grant. An input that is never granted fails too.
   always @(negedge core_clk) begin
     int o;
-    int slot;
+    int wait_slots;
     int expected_input;
     if (watch_contention) begin
-      slot = int'((cycle - slot_origin) / 8);
       for (int i = 0; i < PORTS; i++) begin
-        if (grant_valid[i]) begin
-          o = int'(grant_output[i*PORT_BITS +: PORT_BITS]);
-          if (contended_output[i] == o) begin
-            if (previous_input[o] >= 0) begin
-              expected_input = previous_input[o];
-              do expected_input = (expected_input + 1) % PORTS; while (contended_output[expected_input] != o);
-              if (i != expected_input) fail($sformatf("output %0d granted input %0d out of round-robin order (expected %0d)", o, i, expected_input));
-            end
-            if (last_grant_slot[i] >= 0) begin
-              if (slot - last_grant_slot[i] > contended_wait_max) contended_wait_max = slot - last_grant_slot[i];
-              if (slot - last_grant_slot[i] > group_size[o]) fail($sformatf("input %0d waited %0d slots for output %0d with %0d requesters", i, slot - last_grant_slot[i], o, group_size[o]));
-            end
-            last_grant_slot[i] = slot;
-            previous_input[o] = i;
+        o = int'(grant_output[i*PORT_BITS +: PORT_BITS]);
+        if (contended_output[i] >= 0 && grant_valid[i] && contended_output[i] == o) begin
+          if (previous_input[o] >= 0) begin
+            expected_input = previous_input[o];
+            do expected_input = (expected_input + 1) % PORTS; while (contended_output[expected_input] != o);
+            if (i != expected_input) fail($sformatf("output %0d granted input %0d out of round-robin order (expected %0d)", o, i, expected_input));
           end
+          if (last_contended_grant[i] >= 0) begin
+            wait_slots = int'((cycle - last_contended_grant[i]) / 8);
+            if (wait_slots > contended_wait_max) contended_wait_max = wait_slots;
+          end
+          contended_grants[i]++;
+          last_contended_grant[i] = cycle;
+          grant_deadline[i] = cycle + 8 * group_size[o];
+          previous_input[o] = i;
+        end else if (contended_output[i] >= 0 && cycle > grant_deadline[i] && !deadline_missed[i]) begin
+          deadline_missed[i] = 1'b1;
+          fail($sformatf("input %0d not granted output %0d by cycle %0d with %0d requesters", i, contended_output[i],
+                         grant_deadline[i], group_size[contended_output[i]]));
         end
       end
     end
   end
 
   task automatic run_contention();
+    int least;
+    int total;
     set_delays(1, 8 * OFFSET_RESET - 11, 10);
     contended_wait_max = 0;
     for (int o = 0; o < PORTS; o++) begin
@@ -588,7 +606,14 @@ module xbar_tb;
     for (int i = 0; i < PORTS; i++) begin
       contended_output[i] = (i < 12) ? 5 : ((i < 24) ? 20 : 9);
       group_size[contended_output[i]]++;
-      last_grant_slot[i] = -1;
+    end
+
+    // each card drives its set message in this cycle or the next
+    for (int i = 0; i < PORTS; i++) begin
+      contended_grants[i] = 0;
+      last_contended_grant[i] = -1;
+      deadline_missed[i] = 1'b0;
+      grant_deadline[i] = cycle + 1 + 8 * group_size[contended_output[i]] + 9;
       line_cards.backlog[i] = 1'b1;
       line_cards.backlog_mask[i] = '0;
       line_cards.backlog_mask[i][contended_output[i]] = 1'b1;
@@ -596,8 +621,20 @@ module xbar_tb;
     watch_contention = 1'b1;
     wait_cycles(8 * 90);
     watch_contention = 1'b0;
-    $display("round-robin groups of 12, 12 and 8 requesters: longest wait %0d slots", contended_wait_max);
+
+    // each input at least once in every k slots of the window
+    total = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      least = 90 / group_size[contended_output[i]] - 2;
+      total += contended_grants[i];
+      if (contended_grants[i] < least) begin
+        fail($sformatf("input %0d got %0d contended grants for output %0d, at least %0d expected", i, contended_grants[i],
+                       contended_output[i], least));
+      end
+    end
+    $display("round-robin groups of 12, 12 and 8 requesters: %0d contended grants, longest wait %0d slots", total, contended_wait_max);
     $display("FIGURE contended_wait_slots %0d", contended_wait_max);
+    for (int i = 0; i < PORTS; i++) contended_output[i] = -1;
     line_cards.stop_traffic();
     wait_cycles(64);
 
@@ -654,15 +691,21 @@ module xbar_tb;
     for (int hop = 1; hop <= 4; hop++) poll_status(hop, 18'h0, 8);
   endtask
 
-  // random traffic checking that every cell leaves on its own output
+  // Random traffic checking that every cell leaves on its own output. The run starts at D = 5,
+  // taken during the reset, and matching stays on, so no realignment may empty a FIFO.
   task automatic run_random();
-    set_offset(5);
+    int realigns_before;
     set_delays(1, 8 * 5 - 11, 25);
     random_traffic(45, 4, 10);
+    while (cycle < slot_origin + 8 * (STAGING_CELLS + 1)) wait_cycles(1);
+    realigns_before = model.realign_count;
     wait_cycles(1000);
     misaddressed_cells();
     wait_cycles(1200);
     drain();
+    $display("realignments after the holdoff: %0d", model.realign_count - realigns_before);
+    if (model.realign_count != realigns_before) fail("a realignment after the holdoff could hide a cell kept from the holdoff edge");
+    if (scoreboard.offsets_seen(0, cycle) != 16'h0020) fail("grants of the run did not all use D = 5");
   endtask
 
   // single cells under the last-cell rule
@@ -1459,18 +1502,40 @@ module xbar_tb;
     check_flow(source, delivered_before, 20);
   endtask
 
-  // a dropped cell and an extra cell, each shifting every later cell of its lane
+  // hop of the quadrant of an input half and an output half
+  function automatic int quadrant_hop(input int input_half, input int output_half);
+    if (input_half == 0) return output_half == 0 ? HOP_QUADRANT_IN0_OUT0 : HOP_QUADRANT_IN0_OUT1;
+    return output_half == 0 ? HOP_QUADRANT_IN1_OUT0 : HOP_QUADRANT_IN1_OUT1;
+  endfunction
+
+  // A dropped cell and an extra cell, each shifting every later cell of its lane. The seed
+  // picks the two quadrants, in0_out0 and in1_out1 for seed 1, so that the seeds of the run
+  // list cover every quadrant for both faults.
   task automatic run_misroute();
     int dropping;
     int adding;
+    int drop_half;
+    int add_half;
+    int drop_hop;
+    int add_hop;
     int suppressed_before;
     int dropping_before;
     int adding_before;
     int link_drops_before;
     int dropping_excused;
     int adding_excused;
-    dropping = 9;
-    adding = 22;
+    logic [PORTS-1:0] reserved;
+    logic [17:0] expected [1:4];
+    case (seed % 4)
+      1: begin dropping = 9; drop_half = 0; adding = 22; add_half = 1; end
+      2: begin dropping = 25; drop_half = 0; adding = 6; add_half = 1; end
+      3: begin dropping = 9; drop_half = 1; adding = 22; add_half = 0; end
+      default: begin dropping = 25; drop_half = 1; adding = 6; add_half = 0; end
+    endcase
+    drop_hop = quadrant_hop(dropping / QUADRANT_PORTS, drop_half);
+    add_hop = quadrant_hop(adding / QUADRANT_PORTS, add_half);
+    reserved = (32'he << (QUADRANT_PORTS * drop_half)) | (32'he << (QUADRANT_PORTS * add_half));
+    $display("misroute: input %0d drops a cell in hop %0d, input %0d adds one in hop %0d", dropping, drop_hop, adding, add_hop);
     dropping_before = scoreboard.delivered_from[dropping];
     adding_before = scoreboard.delivered_from[adding];
     dropping_excused = scoreboard.excused_from[dropping];
@@ -1480,24 +1545,24 @@ module xbar_tb;
     random_traffic(30, 2, 6);
     line_cards.traffic_on[dropping] = 1'b0;
     line_cards.traffic_on[adding] = 1'b0;
-    for (int i = 0; i < PORTS; i++) line_cards.output_allow[i] = line_cards.output_allow[i] & ~32'h000e_000e;
+    for (int i = 0; i < PORTS; i++) line_cards.output_allow[i] = line_cards.output_allow[i] & ~reserved;
     line_cards.backlog[dropping] = 1'b1;
-    line_cards.backlog_mask[dropping] = 32'h0000_000e;
+    line_cards.backlog_mask[dropping] = 32'he << (QUADRANT_PORTS * drop_half);
     line_cards.backlog[adding] = 1'b1;
-    line_cards.backlog_mask[adding] = 32'h000e_0000;
+    line_cards.backlog_mask[adding] = 32'he << (QUADRANT_PORTS * add_half);
     wait_cycles(300);
     if (scoreboard.delivered_from[dropping] == dropping_before || scoreboard.delivered_from[adding] == adding_before) begin
       fail("the victims delivered nothing before the faults");
     end
 
-    // drop the next cell granted for output 1, and slip in a cell nobody granted
+    // drop the next cell granted for the first output of the group, and slip in a cell nobody granted
     suppressed_before = model.cells_suppressed;
     if (!revision_b0) scoreboard.late_slots_allowed = 1'b1;
     line_cards.fault_window[dropping] = 1'b1;
-    line_cards.drop_output[dropping] = 1;
+    line_cards.drop_output[dropping] = QUADRANT_PORTS * drop_half + 1;
     line_cards.drop_count[dropping] = 1;
     line_cards.fault_window[adding] = 1'b1;
-    line_cards.send_unrequested(adding, 20, 1);
+    line_cards.send_unrequested(adding, QUADRANT_PORTS * add_half + 4, 1);
     wait_cycles(8 * 24);
     if (line_cards.cells_dropped - link_drops_before != 1) begin
       fail($sformatf("%0d cells dropped by the link, 1 expected", line_cards.cells_dropped - link_drops_before));
@@ -1506,10 +1571,12 @@ module xbar_tb;
     adding_excused = scoreboard.excused_from[adding] - adding_excused;
     $display("after the faults: %0d cells suppressed by the destination check, %0d cells of input %0d and %0d of input %0d delivered",
              model.cells_suppressed - suppressed_before, dropping_excused, dropping, adding_excused, adding);
-    if (dropping_excused != 0 || adding_excused != 0) fail("a shifted cell left the slice");
+    // The dropping lane comes back in step by itself once its FIFO is empty at one of its
+    // slots, so its later cells may leave. The scoreboard holds each to its own output.
+    if (adding_excused != 0) fail("a shifted cell left the slice");
     if (model.cells_suppressed - suppressed_before < 20) fail("too few cells were suppressed for the shift");
 
-    // recovery, then the flags
+    // recovery, then the flags: only the two faulted quadrants, and a late slot in B0 where the cell was lost
     set_matching(1'b0);
     dropping_before = line_cards.grant_history[dropping].size();
     adding_before = line_cards.grant_history[adding].size();
@@ -1518,14 +1585,14 @@ module xbar_tb;
     wait_cycles(8 * (offset + 2));
     scoreboard.late_slots_allowed = 1'b0;
     set_matching(1'b1);
-    poll_status(HOP_QUADRANT_IN0_OUT0, revision_b0 ? 18'h3_0000 : 18'h2_0000, 8);
-    poll_status(HOP_QUADRANT_IN1_OUT1, 18'h2_0000, 8);
-    poll_status(HOP_QUADRANT_IN0_OUT1, 18'h0, 1);
-    poll_status(HOP_QUADRANT_IN1_OUT0, 18'h0, 1);
-    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h3_0000, 1'b1);
-    ring_write(HOP_QUADRANT_IN1_OUT1, ADDRESS_STATUS, 32'h3_0000, 1'b1);
-    poll_status(HOP_QUADRANT_IN0_OUT0, 18'h0, 8);
-    poll_status(HOP_QUADRANT_IN1_OUT1, 18'h0, 8);
+    for (int hop = 1; hop <= 4; hop++) expected[hop] = 18'h0;
+    expected[drop_hop] = revision_b0 ? 18'h3_0000 : 18'h2_0000;
+    expected[add_hop] = 18'h2_0000;
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, expected[hop], expected[hop] == 18'h0 ? 1 : 8);
+    ring_write(drop_hop, ADDRESS_STATUS, 32'h3_0000, 1'b1);
+    ring_write(add_hop, ADDRESS_STATUS, 32'h3_0000, 1'b1);
+    poll_status(drop_hop, 18'h0, 8);
+    poll_status(add_hop, 18'h0, 8);
 
     // normal traffic on both inputs afterwards
     dropping_before = scoreboard.delivered_from[dropping];
@@ -1535,7 +1602,293 @@ module xbar_tb;
     check_flow(adding, adding_before, 20);
 
     // the extra-cell fault again, now with enough cells to fill the FIFO
-    extra_cells_at_full_fifo(adding, HOP_QUADRANT_IN1_OUT1, 20, 17);
+    extra_cells_at_full_fifo(adding, add_hop, QUADRANT_PORTS * add_half + 4, QUADRANT_PORTS * add_half + 1);
+    drain();
+  endtask
+
+  // Requests held by backlogged cards, with their grants counted. Loops over the requests run
+  // to the variable pattern_count, because Verilator unrolls loops with a constant bound, and
+  // nested ones over all ports multiply the bench's build time several times over.
+  localparam int PATTERN_REQUESTS = 16;
+  bit watch_pattern;
+  int pattern_count;
+  int pattern_input [PATTERN_REQUESTS];
+  int pattern_output [PATTERN_REQUESTS];
+  int pattern_bound [PATTERN_REQUESTS];
+  int pattern_grants [PATTERN_REQUESTS];
+  longint pattern_deadline [PATTERN_REQUESTS];
+  bit pattern_missed [PATTERN_REQUESTS];
+  longint pattern_count_from;
+
+  // In B0 a request of the pattern must be granted by its deadline, which moves to
+  // k_o * k_max slots after each grant.
+  always @(negedge core_clk) begin
+    int i;
+    int o;
+    if (watch_pattern) begin
+      for (int r = 0; r < pattern_count; r++) begin
+        i = pattern_input[r];
+        o = pattern_output[r];
+        if (grant_valid[i] && int'(grant_output[i*PORT_BITS +: PORT_BITS]) == o) begin
+          if (cycle >= pattern_count_from) pattern_grants[r]++;
+          pattern_deadline[r] = cycle + 8 * pattern_bound[r];
+        end else if (revision_b0 && cycle > pattern_deadline[r] && !pattern_missed[r]) begin
+          pattern_missed[r] = 1'b1;
+          fail($sformatf("request (%0d, %0d) not granted by cycle %0d, with a bound of %0d slots", i, o,
+                         pattern_deadline[r], pattern_bound[r]));
+        end
+      end
+    end
+  end
+
+  // Input 2 requests outputs 4, 5, 7 and 9, input 4 requests 4, 7 and 9, and input 9 requests
+  // 9, with a copy of the pattern 16 ports higher. In A0 the pointers that move in later
+  // iterations keep passing over input 2 at output 9, so that request is never granted. In B0
+  // each request (i, o) is granted within k_o * k_max slots.
+  task automatic run_starvation();
+    int base [8][2];
+    int victims [2];
+    int requesters;
+    int widest;
+    int width;
+    longint start;
+    base = '{'{2, 4}, '{2, 5}, '{2, 7}, '{2, 9}, '{4, 4}, '{4, 7}, '{4, 9}, '{9, 9}};
+    victims = '{3, 11};
+    pattern_count = PATTERN_REQUESTS;
+    for (int r = 0; r < pattern_count; r++) begin
+      pattern_input[r] = base[r % 8][0] + QUADRANT_PORTS * (r / 8);
+      pattern_output[r] = base[r % 8][1] + QUADRANT_PORTS * (r / 8);
+      pattern_grants[r] = 0;
+      pattern_missed[r] = 1'b0;
+    end
+
+    // bound of each request: requesters of its output times the most outputs any of them requests
+    for (int r = 0; r < pattern_count; r++) begin
+      requesters = 0;
+      widest = 0;
+      for (int q = 0; q < pattern_count; q++) begin
+        if (pattern_output[q] == pattern_output[r]) begin
+          requesters++;
+          width = 0;
+          for (int t = 0; t < pattern_count; t++) width += int'(pattern_input[t] == pattern_input[q]);
+          if (width > widest) widest = width;
+        end
+      end
+      pattern_bound[r] = requesters * widest;
+    end
+
+    // Each card sets one bit a cycle, so every bit is in the matrix within 6 cycles and in a
+    // snapshot within 14.
+    set_delays(1, 8 * OFFSET_RESET - 11, 0);
+    start = cycle;
+    pattern_count_from = start + 8 * 40;
+    for (int r = 0; r < pattern_count; r++) begin
+      pattern_deadline[r] = start + 14 + 8 * pattern_bound[r] - 1;
+      line_cards.backlog[pattern_input[r]] = 1'b1;
+      line_cards.backlog_mask[pattern_input[r]][pattern_output[r]] = 1'b1;
+    end
+    watch_pattern = 1'b1;
+    wait_cycles(8 * 100);
+    watch_pattern = 1'b0;
+
+    // grants counted over the last 60 slots
+    for (int r = 0; r < pattern_count; r++) begin
+      $display("request (%0d, %0d): %0d grants in 60 slots, bound %0d slots", pattern_input[r], pattern_output[r], pattern_grants[r],
+               pattern_bound[r]);
+      if (pattern_grants[r] == 0 && (revision_b0 || r % 8 != victims[0])) begin
+        fail($sformatf("request (%0d, %0d) was not granted in 60 slots", pattern_input[r], pattern_output[r]));
+      end
+    end
+    for (int v = 0; v < 2; v++) begin
+      if (!revision_b0 && pattern_grants[victims[v]] != 0) begin
+        fail($sformatf("A0 granted request (%0d, %0d), which its pointers must starve", pattern_input[victims[v]], pattern_output[victims[v]]));
+      end
+      if (revision_b0 && pattern_grants[victims[v]] < 60 / pattern_bound[victims[v]]) begin
+        fail($sformatf("B0 granted request (%0d, %0d) %0d times in 60 slots, at least %0d expected", pattern_input[victims[v]],
+                       pattern_output[victims[v]], pattern_grants[victims[v]], 60 / pattern_bound[victims[v]]));
+      end
+    end
+    $display("FIGURE starved_grants %0d", pattern_grants[victims[0]] + pattern_grants[victims[1]]);
+    drain();
+  endtask
+
+  // one input and output for a late slot in each quadrant, by hop
+  int late_input [1:4];
+  int late_output [1:4];
+
+  task automatic choose_late_lanes();
+    late_input = '{10, 27, 20, 3};
+    late_output = '{24, 30, 12, 5};
+    for (int hop = 1; hop <= 4; hop++) begin
+      line_cards.traffic_on[late_input[hop]] = 1'b0;
+      for (int i = 0; i < PORTS; i++) line_cards.output_allow[i][late_output[hop]] = 1'b0;
+    end
+  endtask
+
+  // Grant one cell that the card sends too late for its slot. In B0 the slot shows nothing at
+  // egress.
+  task automatic late_slot(input int hop);
+    int source;
+    int destination;
+    int granted_before;
+    int shown;
+    longint slot_start;
+    source = late_input[hop];
+    destination = late_output[hop];
+    wait_sent(source);
+    granted_before = line_cards.grant_history[source].size();
+    line_cards.late_next[source] = 1'b1;
+    line_cards.late_extra[source] = 2;
+    line_cards.add_cells(source, destination, 1);
+    wait_grants(source, granted_before + 1, 200);
+    slot_start = line_cards.grant_history[source][granted_before] + 8 * offset + 1;
+    while (cycle < slot_start + 5) @(negedge core_clk);
+    shown = 0;
+    repeat (CELL_BEATS) begin
+      shown += int'(egress_valid[destination]);
+      @(negedge core_clk);
+    end
+    $display("late slot of input %0d at output %0d from edge %0d: %0d beats shown", source, destination, slot_start, shown);
+    if (revision_b0 && shown != 0) fail($sformatf("late slot at output %0d shows %0d beats in B0", destination, shown));
+    wait_sent(source);
+  endtask
+
+  // read STATUS of every quadrant, each flag in the core for long enough to be seen
+  task automatic check_all_status(input logic [17:0] expected [1:4]);
+    settle();
+    for (int hop = 1; hop <= 4; hop++) ring_read(hop, ADDRESS_STATUS, 1'b1, {14'b0, expected[hop]});
+  endtask
+
+  // A late slot in each quadrant in turn sets that quadrant's late-cell flag and no other.
+  // The flag stays through normal slots, reads and writes of zero to it, and clears on a
+  // write of one to bit 16.
+  task automatic run_late_flag();
+    logic [17:0] expected [1:4];
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    random_traffic(30, 2, 6);
+    choose_late_lanes();
+    scoreboard.late_slots_allowed = !revision_b0;
+    wait_cycles(200);
+    for (int hop = 1; hop <= 4; hop++) expected[hop] = 18'h0;
+    check_all_status(expected);
+    for (int hop = 4; hop >= 1; hop--) begin
+      late_slot(hop);
+      poll_status(hop, revision_b0 ? 18'h1_0000 : 18'h0, 8);
+      expected[hop] = revision_b0 ? 18'h1_0000 : 18'h0;
+      check_all_status(expected);
+
+      // sticky through normal slots of the same lane
+      line_cards.add_cells(late_input[hop], late_output[hop], 3);
+      wait_sent(late_input[hop]);
+      wait_cycles(8 * (offset + 3));
+      check_all_status(expected);
+
+      // writes that leave bit 16 at zero keep the flag
+      ring_write(hop, ADDRESS_STATUS, 32'hfffe_ffff, 1'b1);
+      ring_write(hop, ADDRESS_STATUS, 32'h0, 1'b1);
+      check_all_status(expected);
+
+      // a write of one clears it
+      ring_write(hop, ADDRESS_STATUS, 32'h0001_0000, 1'b1);
+      poll_status(hop, 18'h0, 8);
+      expected[hop] = 18'h0;
+      check_all_status(expected);
+    end
+    $display("late slots: %0d granted, %0d seen at egress", line_cards.late_cells_granted(), scoreboard.late_slots_seen);
+    if (line_cards.late_cells_granted() != 4) fail("not every quadrant had its late slot");
+    if (revision_b0 && scoreboard.late_slots_seen != 0) fail("a late slot went out with valid high in B0");
+    scoreboard.late_slots_allowed = 1'b0;
+    drain();
+  endtask
+
+  // the late-cell flag under a core reset alone and a ring reset alone, in mid-traffic
+  task automatic run_late_flag_resets();
+    logic [17:0] expected [1:4];
+    logic [17:0] late_bit;
+    longint release_edge;
+    int tickets [1:4];
+    bit came_back;
+    logic ack;
+    logic [31:0] result;
+    late_bit = revision_b0 ? 18'h1_0000 : 18'h0;
+    set_delays(1, 8 * OFFSET_RESET - 11, 10);
+    random_traffic(40, 3, 8);
+    choose_late_lanes();
+    scoreboard.late_slots_allowed = !revision_b0;
+    wait_cycles(200);
+
+    // set the flag in every quadrant
+    for (int hop = 4; hop >= 1; hop--) late_slot(hop);
+    for (int hop = 1; hop <= 4; hop++) expected[hop] = late_bit;
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, expected[hop], 8);
+
+    // A core reset alone clears every flag. STATUS is refused while the core is in reset,
+    // and read again from the first ring cycle after the reset ends.
+    $display("part core reset with the flags set");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    line_cards.reset_begin(cycle + 3);
+    $display("core reset asserted in cycle %0d", cycle);
+    wait_ns(6.0 * RING_PERIOD);
+    for (int hop = 1; hop <= 4; hop++) ring_read(hop, ADDRESS_STATUS, 1'b0, 32'h0);
+    ring_write(HOP_QUADRANT_IN0_OUT0, ADDRESS_STATUS, 32'h1_0000, 1'b0);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    release_edge = cycle + 1;
+    slot_origin = cycle + 3;
+    line_cards.reset_release(release_edge);
+    holdoff_edge_cells(release_edge, 1, -1);
+    $display("core reset released, sampled high at edge %0d", release_edge);
+    @(posedge ring_clk);
+    for (int hop = 1; hop <= 4; hop++) ring.issue(1'b0, RING_HOP_BITS'(hop), ADDRESS_STATUS, 32'h0, 1'b0, tickets[hop]);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring.wait_ticket(tickets[hop], came_back, ack, result);
+      if (!came_back) fail($sformatf("STATUS read of hop %0d after the core reset was lost", hop));
+      if (ack === 1'b1 && result[16] !== 1'b0) fail($sformatf("hop %0d reads a late flag after the core reset", hop));
+    end
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, 18'h0, 8);
+
+    // the flag works again once the holdoff is over
+    while (cycle < slot_origin + 8 * (STAGING_CELLS + 2)) wait_cycles(8);
+    wait_cycles(200);
+    late_slot(HOP_QUADRANT_IN1_OUT1);
+    late_slot(HOP_QUADRANT_IN0_OUT1);
+    for (int hop = 1; hop <= 4; hop++) expected[hop] = 18'h0;
+    expected[HOP_QUADRANT_IN1_OUT1] = late_bit;
+    expected[HOP_QUADRANT_IN0_OUT1] = late_bit;
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, expected[hop], 8);
+
+    // A ring reset alone keeps the flags in the core. A read in the first ring cycle after it
+    // is performed, and a write of one clears a flag as before.
+    $display("part ring reset with the flags set");
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    $display("ring reset asserted at %0.1f ns", $realtime);
+    repeat (2) @(negedge ring_clk);
+    @(posedge ring_clk);
+    ring.issue(1'b0, RING_HOP_BITS'(HOP_QUADRANT_IN1_OUT1), ADDRESS_STATUS, 32'h0, 1'b0, tickets[1]);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    $display("ring reset released at %0.1f ns", $realtime);
+    ring.wait_ticket(tickets[1], came_back, ack, result);
+    if (!came_back || ack !== 1'b1) fail($sformatf("first STATUS read after the ring reset: back %b ack %b", came_back, ack));
+    for (int hop = 1; hop <= 4; hop++) poll_status(hop, expected[hop], 8);
+    ring_read(0, ADDRESS_CONTROL, 1'b1, 32'h0);
+    set_matching(1'b1);
+    ring_write(HOP_QUADRANT_IN1_OUT1, ADDRESS_STATUS, 32'h1_0000, 1'b1);
+    expected[HOP_QUADRANT_IN1_OUT1] = 18'h0;
+    poll_status(HOP_QUADRANT_IN1_OUT1, 18'h0, 8);
+    check_all_status(expected);
+    ring_write(HOP_QUADRANT_IN0_OUT1, ADDRESS_STATUS, 32'h1_0000, 1'b1);
+    expected[HOP_QUADRANT_IN0_OUT1] = 18'h0;
+    poll_status(HOP_QUADRANT_IN0_OUT1, 18'h0, 8);
+    check_all_status(expected);
+
+    // traffic goes on after both resets
+    wait_cycles(400);
+    scoreboard.late_slots_allowed = 1'b0;
     drain();
   endtask
 
@@ -1608,6 +1961,8 @@ module xbar_tb;
     slot_origin = 0;
     part_start = 0;
     watch_contention = 1'b0;
+    watch_pattern = 1'b0;
+    for (int i = 0; i < PORTS; i++) contended_output[i] = -1;
     core_period = 1.0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1621,7 +1976,7 @@ module xbar_tb;
     scan_in = '0;
     $display("run %s, core period %0.3f ns, seed %0d, revision %s%s", test_name, core_period, seed, revision_b0 ? "B0" : "A0",
              model_only ? ", model only" : "");
-    start_up(OFFSET_RESET);
+    start_up(test_name == "random" ? 5 : OFFSET_RESET);
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
@@ -1655,6 +2010,9 @@ module xbar_tb;
       "lost_lane": run_lost_lane();
       "misroute": run_misroute();
       "offset_burst": run_offset_burst();
+      "starvation": run_starvation();
+      "late_flag": run_late_flag();
+      "late_flag_resets": run_late_flag_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -74,3 +74,15 @@ compare-abstracts-bad: $(xbar_arbiter_dir)/views/xbar_arbiter.lef $(xbar_arbiter
 	mkdir -p $(BUILD)/checks
 	sed -f tests/cases/compare_abstracts_bad.sed $< > $(BUILD)/checks/compare_abstracts_bad.lef
 	! scripts/compare_abstracts.sh $(BUILD)/checks/compare_abstracts_bad.lef $(word 2,$^)
+
+# The whole bench list on the RTL, and every bench fault kept with the test
+# cases, each of which must make its run fail.
+.PHONY: bench bench-bad
+bench:
+	BENCH_BUILD=$(BUILD)/checks/bench tests/run_bench.sh
+
+bench-bad:
+	for case in tests/cases/bench_bad_*.patch; do \
+	  BENCH_BUILD=$(BUILD)/checks/bench_bad tests/run_bench.sh --bad $$case || exit 1; \
+	done
+
