@@ -1095,7 +1095,7 @@ corner.
    * - Branches
      - Every register and clock gate hangs on a branch of its nearest leaf on
        its side (channel registers on the west leaves). Registers and clock
-       gates take separate branches of at most 24 sinks, and a register branch
+       gates take separate branches of at most 12 sinks, and a register branch
        has three delay buffers in front, because a gated register sits behind
        its clock gate and that gate's own tree. The tree builder builds below
        the branches.

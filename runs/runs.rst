@@ -542,3 +542,13 @@ mutant trials.
      - 0
      - 1
      - 9,377 at global route
+   * - route-12
+     - 3d08b76
+     - xbar_slice
+     - global route; detailed routing cut off by the machine's replacement
+     - +2.2 at global route
+     - 0 at global route
+     - -2.2 at global route
+     - 0
+     - not run
+     - not read

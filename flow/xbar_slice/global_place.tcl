@@ -57,7 +57,9 @@ puts "Schedule stages: $released registers released"
 # quadrants' pins, up to 700 um from their ports, so that one output buffer
 # drove the whole wire with 1.8 ns of slew. Every port buffer that stands
 # more than 20 um from its port moves to the port, and the resize step then
-# buffers the long net behind it.
+# buffers the long net behind it. The scan stitch puts the buffer of each of
+# the top's own scan outputs beside the chain's last flop, up to 300 um from
+# its port, where it drove 795 ps of slew onto the port, so it moves too.
 set core [$block getCoreArea]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -68,7 +70,8 @@ foreach bterm [$block getBTerms] {
   set buffer ""
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] } {
+    if { [regexp {^((input|output)[0-9]+|scan_out_[0-9]+_buffer)$} [$inst getName]]
+      && [string match BUF* [[$inst getMaster] getName]] } {
       set buffer $inst
     }
   }
