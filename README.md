@@ -25,6 +25,16 @@ the egress strip to the east.
 
 ## Status
 
+Route-12 ([runs/route-12.rst](runs/route-12.rst), commit 3d08b76) built the
+top with the clock distribution of commit f000fd8, which is balanced by
+structure at every corner, and the rebuilt M8 and M9 grid. At global route it
+read +2.2 ps of setup at SS and -2.2 ps of hold at FF (route-11: -17.8 and
+-17.6 ps), with no overflow. Its build was lost with the machine during
+detailed routing, so the top's routed figures below are still route-11's.
+Route-13 ([runs/route-13.rst](runs/route-13.rst)) rebuilt both partitions
+from an empty build with the same results as route-10 and route-11. The top
+has not been built again since.
+
 The design is not signed off: both partitions are, the top is not. In run
 route-11 ([runs/route-11.rst](runs/route-11.rst), commit 490dc4a) every
 level was built to GDS in `build/`: the quadrant of route-10 (flow of commit
