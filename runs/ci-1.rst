@@ -108,3 +108,11 @@ DRC. The commits after it change records, the README and the specification
 only.
 ci-24, on commit 53bd5b3 (route-11's sign-off records), passed in 14 min 45 s
 on a clean clone with an empty HOME.
+ci-25, on commit 6a3191b (the clocking derivation and the flat insertion
+limit), passed in 14 min 42 s. ci-26, on commit e2ab7b7 (the bench's B0 runs
+and fault cases, with bench, coverage and mutants passing), passed in 13 min
+7 s. ci-27, on commit 084c5c2 (route-12 and route-13 records, the top's scan
+output buffers moved to their ports), passed in 16 min 21 s on a clean clone
+with an empty HOME, while nothing else ran. A first try of it stopped after 9
+s because it was started with an empty environment, without the flow's
+variables, which CI sets.
