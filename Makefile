@@ -338,15 +338,25 @@ ci-early: xbar_quadrant-place xbar_arbiter-place xbar_slice-synth
 	signoff run signoff/xbar_slice.toml --early $(BUILD)/xbar_slice/results/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(ci_out)/xbar_slice.early
 
 # Every level to GDS with its views, the sign-off command on each level with
-# its record, and the project's own checks. It takes hours, so it runs outside
-# continuous integration. Run it with -k to see every failure in one pass.
+# its record, and the project's own checks. Each level's sign-off starts once
+# its own build is done, so that with -j the partitions are signed off while
+# the top is built. It takes hours, so it runs outside continuous
+# integration. Run it with -k to see every failure in one pass.
+signoff_levels = $(LEVELS)
+
 .PHONY: signoff signoff-levels signoff-checks
 signoff: signoff-levels signoff-checks ir-split ir-split-bad
 
-signoff-levels: $(addsuffix -gds,$(LEVELS)) $(addsuffix -final-views,$(PARTITIONS))
-	signoff run signoff/xbar_quadrant.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_quadrant
-	signoff run signoff/xbar_arbiter.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_arbiter
-	signoff run signoff/xbar_slice.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_slice
+signoff-levels: $(addprefix signoff-,$(signoff_levels))
+
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: %-gds %-final-views
+signoff-xbar_slice: xbar_slice-gds
+
+# one sign-off run for each level, into its own folder
+$(addprefix signoff-,$(LEVELS)):
+	signoff run signoff/$(@:signoff-%=%).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(@:signoff-%=%)
+
+ir-split: signoff-levels
 
 signoff-checks: four-state four-state-bad bench bench-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
   $(addsuffix -timing,$(PARTITIONS)) $(addsuffix -final-check,$(LEVELS))
@@ -357,4 +367,5 @@ clean:
 FORCE:
 
 include tests/checks.mk
+include eco/b0.mk
 include scripts/compare_base_layers.mk
