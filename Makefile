@@ -368,4 +368,5 @@ FORCE:
 
 include tests/checks.mk
 include eco/b0.mk
+include scripts/handoff.mk
 include scripts/compare_base_layers.mk

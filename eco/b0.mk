@@ -30,9 +30,14 @@ b0-rtl: $(b0_rtl)
 
 # Design files of the B0 sign-off. They name the patched RTL and run the
 # bench with the model in B0 mode.
-b0_designs = $(foreach level,$(PARTITIONS),$(b0_dir)/designs/$(level)_b0.json)
+b0_designs = $(foreach level,$(PARTITIONS),$(b0_dir)/designs/$(level)_b0.json) $(b0_dir)/designs/xbar_slice_b0.json
 
 $(b0_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl
+	mkdir -p $(@D)
+	jq --arg rtl $(b0_dir)/rtl/ '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs |= map(. + " +revision_b0")' \
+	  $< > $@.new && mv $@.new $@
+
+$(b0_dir)/designs/xbar_slice_b0.json: design.json $(b0_dir)/stamps/rtl
 	mkdir -p $(@D)
 	jq --arg rtl $(b0_dir)/rtl/ '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs |= map(. + " +revision_b0")' \
 	  $< > $@.new && mv $@.new $@
@@ -44,11 +49,6 @@ b0-design: $(b0_designs) $(b0_rtl)
 b0-bench: $(b0_rtl)
 	BENCH_RTL=$(b0_dir)/rtl BENCH_REVISION=b0 BENCH_BUILD=$(b0_dir)/tb tests/run_bench.sh
 
-# Nets a pass of the ECO's detailed route takes. The router cannot move a
-# net that an earlier pass routed, and in the quadrant a chain net routed in
-# one pass blocked the pin of the next one in the following pass (a short on
-# M2 that no iteration removed), so every touched net goes in one pass.
-b0_pass_nets = 200
 
 # $(1) partition, $(2) its configuration file
 b0_orfs_call = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -99,7 +99,7 @@ $$($(1)_b0_dir)/results/1_2_yosys.v: $$($(1)_b0_dir)/stamps/synth
 	$$($(1)_b0_orfs) do-yosys-canonicalize do-yosys
 
 # Metal change on the routed A0 database, then the detailed route of the
-# touched nets in passes of b0_pass_nets, each in a session of its own.
+# touched nets, each in a session of its own.
 $$($(1)_b0_dir)/results/6_1_fill.odb: $$($(1)_a0_results)/6_final.odb $$($(1)_b0_dir)/stamps/eco
 	@echo "== $(1) B0: metal ECO on the A0 database"
 	rm -f $$($(1)_b0_dir)/results/5_* $$($(1)_b0_dir)/results/6_* $$($(1)_b0_dir)/results/eco_nets.txt
@@ -108,11 +108,7 @@ $$($(1)_b0_dir)/results/6_1_fill.odb: $$($(1)_a0_results)/6_final.odb $$($(1)_b0
 	cp $$($(1)_a0_results)/6_final.sdc $$($(1)_b0_dir)/results/6_1_fill.sdc
 	$$($(1)_b0_closing) XBAR_A0_DB=$$($(1)_a0_results)/6_final.odb \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/$(1)_b0.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	nets=$$$$(wc -l < $$($(1)_b0_dir)/results/eco_nets.txt) \
-	  && for pass in $$$$(seq 0 $$$$(( (nets - 1) / $$(b0_pass_nets) ))); do \
-	    $$($(1)_b0_closing) XBAR_REROUTE_PASS=$$$$pass XBAR_REROUTE_PASS_NETS=$$(b0_pass_nets) \
-	      RUN_SCRIPT=$(PROJECT_ROOT)/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute_$$$$pass run || exit 1; \
-	  done
+	$$($(1)_b0_closing) RUN_SCRIPT=$(PROJECT_ROOT)/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute run
 	mv $$($(1)_b0_dir)/results/6_0_eco.odb $$($(1)_b0_dir)/results/6_1_fill.odb
 
 # final database, netlist, DEF and parasitics, with the A0 final report
@@ -166,3 +162,30 @@ $(foreach level,$(PARTITIONS),signoff-$(level)_b0): signoff-%_b0: %-b0 b0-design
 b0-base-layers: $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/results/6_final.gds \
   $(abspath $(BUILD))/$(level)_b0/results/6_final.gds)
 	for level in $(PARTITIONS); do $(MAKE) --no-print-directory compare-base-layers BASE_LEVEL=$$level || exit 1; done
+
+# The top's B0 is the A0 top's routed database, streamed with the B0
+# partitions' layouts. Their abstracts must equal A0's, which the top was
+# built on.
+xbar_slice_b0_dir := $(abspath $(BUILD))/xbar_slice_b0
+xbar_slice_b0_closing = $(call b0_orfs_call,xbar_slice,closing.mk)
+xbar_slice_b0_gds = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/results/6_final.gds)
+
+.PHONY: xbar_slice-b0 signoff-xbar_slice_b0
+xbar_slice-b0: $(xbar_slice_b0_dir)/results/6_final.gds
+
+$(xbar_slice_b0_dir)/results/6_final.gds: $(xbar_slice_dir)/results/6_final.odb $(xbar_slice_b0_gds) \
+  $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/views/$(level)_final.lef)
+	@echo "== xbar_slice B0: layout stream with the B0 partitions"
+	for level in $(PARTITIONS); do \
+	  scripts/compare_abstracts.sh $(abspath $(BUILD))/$$level/views/$${level}_final.lef \
+	    $(abspath $(BUILD))/$${level}_b0/views/$${level}_final.lef || exit 1; \
+	done
+	rm -rf $(xbar_slice_b0_dir)/results
+	mkdir -p $(xbar_slice_b0_dir)/results
+	cp $(addprefix $(xbar_slice_dir)/results/6_final.,odb def v sdc spef) $(xbar_slice_b0_dir)/results/
+	lefs=$$($(xbar_slice_b0_closing) -s print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS: *//') \
+	  && $(xbar_slice_b0_closing) ADDITIONAL_LEFS="$$lefs $(twin_lef)" ADDITIONAL_GDS='$(twin_gds) $(xbar_slice_b0_gds)' do-gds
+
+signoff-levels: signoff-xbar_slice_b0
+signoff-xbar_slice_b0: xbar_slice-b0 b0-design $(foreach level,$(PARTITIONS),$(level)-b0)
+	signoff run signoff/xbar_slice_b0.toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_slice_b0

@@ -2,9 +2,7 @@
 # the detailed router
 
 # Destroy the wires of the touched nets, end the incremental global route,
-# find pin access again and write the list of nets and the database. A0
-# stored no pin access for the spares' open pins, and the router's own pass
-# crashes once most nets are held, so the access is found here.
+# and write the list of nets and the database.
 proc eco_finish { touched } {
   foreach net $touched {
     set wire [$net getWire]
@@ -14,7 +12,6 @@ proc eco_finish { touched } {
     puts "B0: rerouting [$net getName] ([llength [$net getITerms]] pins)"
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  pin_access
   set file [open $::env(RESULTS_DIR)/eco_nets.txt w]
   foreach net $touched {
     puts $file [$net getName]

@@ -56,9 +56,9 @@ Both nets have pins on the same spare (``late_middle_5`` enters it, and
 ``late_middle_6`` leaves it). The earlier pass had routed one of them, and the
 router cannot move a net that is held, so no iteration removed the short. The
 passes had been sized for a machine with 6 GB, and one pass of all 89 nets
-peaked at 6.4 GB here, so the change routes every touched net in one pass.
-That pass went from 203 violations after the initial route to 0 in three
-iterations (5 min 42 s at 3 threads).
+peaked at 6.4 GB here, so the second run routed every touched net in one
+pass. That pass went from 203 violations after the initial route to 0 in
+three iterations (5 min 42 s at 3 threads).
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,26 @@ iterations (5 min 42 s at 3 threads).
    * - spares taken
      - 0 of 960
      - 26 of 960
+
+The B0 sign-off of the quadrant passed every check but two: equivalence,
+crossings (with the spare flop as the late flag's source), frozen, LVS and
+timing passed, and routing and DRC failed on corner spacing between the
+rerouted nets and the held ones:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed
+         fail rules/Corner_Spacing/M2: 6 ... _06191_ and late_south_11 at 27.806 53.559 um ...
+         fail rules/Corner_Spacing/M3: 9 ...
+   FAIL  drc          3 of 4 items passed
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (25.66, 144.31)
+
+The router sees a held net as special wiring, and checks no corner spacing
+against it, so its own count of 0 hid these. The reroute script now keeps
+every net as a regular net, and the router repairs the whole database after
+the change routes the touched nets. That version was started on both
+partitions and stopped after a few minutes, because the top's detailed
+routing beside it needed the memory, so it has no result yet.
 
 Both levels
 ===========

@@ -56,6 +56,25 @@ xbar_quadrant,setup_slack_ns,0.042289
 xbar_quadrant,synth_cells,33929
 xbar_quadrant,timed_endpoints,38524
 xbar_quadrant,wire_length_um,494030
+xbar_quadrant_b0,bench_contended_wait_slots,12
+xbar_quadrant_b0,bench_egress_latency_cycles,5
+xbar_quadrant_b0,bench_grant_latency_cycles,17
+xbar_quadrant_b0,bench_throughput_gbps,2048
+xbar_quadrant_b0,bench_workload_window_end_ns,2060
+xbar_quadrant_b0,bench_workload_window_start_ns,460
+xbar_quadrant_b0,cell_area_um2,7124.5
+xbar_quadrant_b0,core_area_um2,20723.3
+xbar_quadrant_b0,die_area_um2,21363.1
+xbar_quadrant_b0,excepted_endpoints,152
+xbar_quadrant_b0,exceptions,10
+xbar_quadrant_b0,hold_slack_ns,0.006756
+xbar_quadrant_b0,max_delays_ns,1
+xbar_quadrant_b0,period_ns,1
+xbar_quadrant_b0,power_mw,129.919
+xbar_quadrant_b0,setup_slack_ns,0.04274
+xbar_quadrant_b0,synth_cells,33962
+xbar_quadrant_b0,timed_endpoints,38528
+xbar_quadrant_b0,wire_length_um,495703
 xbar_slice,bench_contended_wait_slots,12
 xbar_slice,bench_egress_latency_cycles,5
 xbar_slice,bench_grant_latency_cycles,17

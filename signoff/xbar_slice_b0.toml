@@ -1,0 +1,99 @@
+# Slice B0 sign-off
+
+include = ["signoff/xbar_slice.limits.toml", "signoff/xbar_slice.bumps.toml"]
+# The design file names the patched RTL and runs the bench with the model in
+# B0 mode. make b0-design writes it.
+design = "$build/b0/designs/xbar_slice_b0.json"
+
+# build folder, which a trial run may point elsewhere with -D build=FOLDER
+[vars]
+build = "build"
+
+[files]
+synth = "$build/xbar_slice/results/1_2_yosys.v"
+odb = "$build/xbar_slice_b0/results/6_final.odb"
+gds = "$build/xbar_slice_b0/results/6_final.gds"
+
+# The top keeps A0's database, and only its partitions' metal differs.
+[frozen]
+start = "$build/xbar_slice/results/6_final.odb"
+keep = ["placement", "base_layers", "pins", "outline"]
+reason = "B0 is a metal-only respin, so every A0 instance keeps its cell, place and Vt"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_slice.shift.sdc"]
+
+# hardened partitions
+[[macro]]
+name = "xbar_quadrant"
+lef = "$build/xbar_quadrant_b0/views/xbar_quadrant_final.lef"
+gds = "$build/xbar_quadrant_b0/results/6_final.gds"
+lib = { slow = "$build/xbar_quadrant_b0/views/xbar_quadrant_slow.lib", typical = "$build/xbar_quadrant_b0/views/xbar_quadrant_typical.lib", fast = "$build/xbar_quadrant_b0/views/xbar_quadrant_fast.lib" }
+
+[[macro]]
+name = "xbar_arbiter"
+lef = "$build/xbar_arbiter_b0/views/xbar_arbiter_final.lef"
+gds = "$build/xbar_arbiter_b0/results/6_final.gds"
+lib = { slow = "$build/xbar_arbiter_b0/views/xbar_arbiter_slow.lib", typical = "$build/xbar_arbiter_b0/views/xbar_arbiter_typical.lib", fast = "$build/xbar_arbiter_b0/views/xbar_arbiter_fast.lib" }
+
+# staging SRAM inside the quadrants
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Supply sources: the fabric chip's bumps as points on the M9 straps under
+# each pad, in the generated file included above.
+
+# port budgets
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# static in func, so only the part of the cycle that the column leaves
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's own flops for scan flops and stitches its chains after synthesis, so scan_in and scan_out are rewired and scan_en stays low in functional comparison"
