@@ -99,7 +99,9 @@ $$($(1)_b0_dir)/results/1_2_yosys.v: $$($(1)_b0_dir)/stamps/synth
 	$$($(1)_b0_orfs) do-yosys-canonicalize do-yosys
 
 # Metal change on the routed A0 database, then the detailed route of the
-# touched nets, each in a session of its own.
+# touched nets, each in a session of its own. The router can stop on a pin
+# of an untouched net that finds no access point beside the kept wiring
+# (DRT-1231), so such nets lose their wires too and the route is tried again.
 $$($(1)_b0_dir)/results/6_1_fill.odb: $$($(1)_a0_results)/6_final.odb $$($(1)_b0_dir)/stamps/eco
 	@echo "== $(1) B0: metal ECO on the A0 database"
 	rm -f $$($(1)_b0_dir)/results/5_* $$($(1)_b0_dir)/results/6_* $$($(1)_b0_dir)/results/eco_nets.txt
@@ -108,7 +110,13 @@ $$($(1)_b0_dir)/results/6_1_fill.odb: $$($(1)_a0_results)/6_final.odb $$($(1)_b0
 	cp $$($(1)_a0_results)/6_final.sdc $$($(1)_b0_dir)/results/6_1_fill.sdc
 	$$($(1)_b0_closing) XBAR_A0_DB=$$($(1)_a0_results)/6_final.odb \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/$(1)_b0.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$$($(1)_b0_closing) RUN_SCRIPT=$(PROJECT_ROOT)/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute run
+	rm -f $$($(1)_b0_dir)/results/eco_blocked_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  $$($(1)_b0_closing) RUN_SCRIPT=$(PROJECT_ROOT)/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute run && break; \
+	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$($(1)_b0_dir)/logs/6_0_reroute.log); \
+	  if [ -z "$$$$pins" ] || [ $$$$attempt = 5 ]; then exit 1; fi; \
+	  echo "$$$$pins" >> $$($(1)_b0_dir)/results/eco_blocked_pins.txt; \
+	done
 	mv $$($(1)_b0_dir)/results/6_0_eco.odb $$($(1)_b0_dir)/results/6_1_fill.odb
 
 # final database, netlist, DEF and parasitics, with the A0 final report

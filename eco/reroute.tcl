@@ -12,7 +12,28 @@ set_thread_count $::env(NUM_CORES)
 set file [open $::env(RESULTS_DIR)/eco_nets.txt]
 set names [split [string trim [read $file]] "\n"]
 close $file
-puts "Reroute: [llength $names] touched nets"
+
+# Pins that an earlier attempt found without an access point lose their
+# nets' wires too, so that the router reaches them afresh.
+set blocked $::env(RESULTS_DIR)/eco_blocked_pins.txt
+if { [file exists $blocked] } {
+  set file [open $blocked]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst == "NULL" } {
+      utl::error FLW 825 "Reroute: the database has no instance for $pin."
+    }
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  close $file
+}
+puts "Reroute: [llength $names] nets to route"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 

@@ -72,8 +72,14 @@ chain stages get straight wires, so the next change routes the chains on
 their own layer (M7 over the column is free) or beside the pin edge, and
 measures each stage again at global route.
 
-Not yet known
-=============
+Detailed routing, stopped
+=========================
 
-Detailed routing of the top, its final stage, the GDS, its sign-off, the
-flat timing and the IR split had not finished when this record was written.
+Detailed routing of the top left 18,630 violations after its initial route
+(route-11: 19,340) and had 5,682 at 70% of its first optimization pass, after
+54 minutes at 10 threads and 37.3 GB. It was stopped there, because the B0
+reroutes of both partitions needed the memory, and the stage's remaining
+passes, the final stage, the GDS, the top's sign-off, the flat timing and the
+IR split could not have finished in this session after it. None of the
+top's routed figures therefore exists for this build, and the M6 short of
+route-11 was not looked for.

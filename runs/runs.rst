@@ -552,3 +552,83 @@ mutant trials.
      - 0
      - not run
      - not read
+   * - route-13
+     - e2ab7b7
+     - xbar_quadrant
+     - GDS and views
+     - +42.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - not read
+   * - route-13
+     - e2ab7b7
+     - xbar_arbiter
+     - GDS and views
+     - +30.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - not read
+   * - route-14
+     - f17dbca
+     - xbar_quadrant
+     - GDS and views, sign-off
+     - +42.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,124.5
+   * - route-14
+     - f17dbca
+     - xbar_arbiter
+     - GDS and views, sign-off
+     - +30.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,445.8
+   * - route-14
+     - f17dbca
+     - xbar_slice
+     - global route; detailed routing stopped in its first pass
+     - +2.2 at global route
+     - 0 at global route
+     - -2.2 at global route
+     - 0
+     - 5,682 at 70% of pass 1
+     - not read
+   * - b0-2
+     - 9447d0b
+     - xbar_arbiter_b0
+     - metal ECO, GDS and views, sign-off
+     - +30.7
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,445.8
+   * - b0-2
+     - 9447d0b
+     - xbar_quadrant_b0
+     - metal ECO, GDS and views, sign-off (routing and DRC fail)
+     - +42.9
+     - 0
+     - +6.8
+     - 0
+     - 0 (17 corner-spacing in sign-off)
+     - 7,124.5
+   * - skew-1
+     - f17dbca
+     - xbar_quadrant
+     - clock tree step only, trials
+     - +41.9 to +57.8 after the tree
+     - not read
+     - +7.8 to +9.1 after the tree
+     - not run
+     - not run
+     - not read

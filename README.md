@@ -25,15 +25,18 @@ the egress strip to the east.
 
 ## Status
 
-Route-12 ([runs/route-12.rst](runs/route-12.rst), commit 3d08b76) built the
-top with the clock distribution of commit f000fd8, which is balanced by
-structure at every corner, and the rebuilt M8 and M9 grid. At global route it
-read +2.2 ps of setup at SS and -2.2 ps of hold at FF (route-11: -17.8 and
--17.6 ps), with no overflow. Its build was lost with the machine during
-detailed routing, so the top's routed figures below are still route-11's.
-Route-13 ([runs/route-13.rst](runs/route-13.rst)) rebuilt both partitions
-from an empty build with the same results as route-10 and route-11. The top
-has not been built again since.
+Route-14 ([runs/route-14.rst](runs/route-14.rst), commit f17dbca) rebuilt
+both partitions to GDS and the top to global routing from an empty build. Both partitions came out as in route-11 and
+give SIGNOFF PASS with the outline goals of the locked limits (quadrant 29
+checks, arbiter 28). The top reached global routing with the clock
+distribution of commit f000fd8 at +2.2 ps of setup at SS and -2.2 ps of hold
+at FF, no overflow, as in route-12. Its registers' clock arrivals show why
+the port-register spread and the ingress hold repair are still open: the
+ingress lanes 4 to 7 sit 50 to 59 ps after the mean at both corners, because
+global routing detours two chain stages along the quadrants' west pin edge.
+Detailed routing of that top was stopped in its first pass, so the top's
+routed figures below are still route-11's. The quadrant's clock skew trials
+are in [runs/skew-1.rst](runs/skew-1.rst).
 
 The design is not signed off: both partitions are, the top is not. In run
 route-11 ([runs/route-11.rst](runs/route-11.rst), commit 490dc4a) every
