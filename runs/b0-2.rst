@@ -92,9 +92,22 @@ rerouted nets and the held ones:
 The router sees a held net as special wiring, and checks no corner spacing
 against it, so its own count of 0 hid these. The reroute script now keeps
 every net as a regular net, and the router repairs the whole database after
-the change routes the touched nets. That version was started on both
+the change routes the touched nets. That version was first started on both
 partitions and stopped after a few minutes, because the top's detailed
-routing beside it needed the memory, so it has no result yet.
+routing beside it needed the memory. Run again on its own (commit 7f1595a),
+the arbiter's router stopped once on a scan input of an untouched net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_request_matrix.matrix\[730\]$_SDFFE_PN0P_/SI does not have access point
+
+The make rule took the pin from the log, and the second attempt, with that
+net's wires destroyed too, went from 122 violations to 0 in three iterations.
+The arbiter's B0 then gave SIGNOFF PASS again (28 checks, +30.7 ps of setup
+at SS, +7.2 ps of hold at FF). The quadrant's B0 routed to 0 violations on
+this version and reached its views (+41.7 ps of setup at SS, +6.5 ps of
+hold at FF in its final report), but its sign-off was not run in this
+session, so its routing and DRC rows stay open.
 
 Both levels
 ===========

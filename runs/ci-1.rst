@@ -116,3 +116,12 @@ output buffers moved to their ports), passed in 16 min 21 s on a clean clone
 with an empty HOME, while nothing else ran. A first try of it stopped after 9
 s because it was started with an empty environment, without the flow's
 variables, which CI sets.
+
+The CI run of the landing after ci-27 failed after 736 s on its lock check,
+because the locked limits had gained the partition outline goals and the
+project's copies had not. Commit f17dbca copied them. ci-28, on commit
+6ddc4f0 (the B0 flow, the per-level sign-off targets and route-14's first
+records), passed in 14 min 53 s, and ci-29, on commit 7f1595a (the B0
+reroute's retry), passed in 15 min 24 s, both on a clean clone with an empty
+HOME while B0 runs went on beside them. The commits after it add records
+only.

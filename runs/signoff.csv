@@ -29,14 +29,14 @@ xbar_arbiter_b0,core_area_um2,9408.77
 xbar_arbiter_b0,die_area_um2,9841.5
 xbar_arbiter_b0,excepted_endpoints,24
 xbar_arbiter_b0,exceptions,6
-xbar_arbiter_b0,hold_slack_ns,0.007201
+xbar_arbiter_b0,hold_slack_ns,0.007206
 xbar_arbiter_b0,max_delays_ns,1
 xbar_arbiter_b0,period_ns,1
-xbar_arbiter_b0,power_mw,16.3008
-xbar_arbiter_b0,setup_slack_ns,0.030697
+xbar_arbiter_b0,power_mw,16.3009
+xbar_arbiter_b0,setup_slack_ns,0.030739
 xbar_arbiter_b0,synth_cells,32571
 xbar_arbiter_b0,timed_endpoints,25306
-xbar_arbiter_b0,wire_length_um,334012
+xbar_arbiter_b0,wire_length_um,334016
 xbar_quadrant,bench_contended_wait_slots,12
 xbar_quadrant,bench_egress_latency_cycles,5
 xbar_quadrant,bench_grant_latency_cycles,17
