@@ -345,7 +345,8 @@ ci-early: xbar_quadrant-place xbar_arbiter-place xbar_slice-synth
 signoff_levels = $(LEVELS)
 
 .PHONY: signoff signoff-levels signoff-checks
-signoff: signoff-levels signoff-checks ir-split ir-split-bad
+signoff: signoff-levels signoff-checks ir-split-bad
+	$(MAKE) --no-print-directory ir-split
 
 signoff-levels: $(addprefix signoff-,$(signoff_levels))
 
@@ -355,8 +356,6 @@ signoff-xbar_slice: xbar_slice-gds
 # one sign-off run for each level, into its own folder
 $(addprefix signoff-,$(LEVELS)):
 	signoff run signoff/$(@:signoff-%=%).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(@:signoff-%=%)
-
-ir-split: signoff-levels
 
 signoff-checks: four-state four-state-bad bench bench-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
   $(addsuffix -timing,$(PARTITIONS)) $(addsuffix -final-check,$(LEVELS))

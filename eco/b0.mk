@@ -30,9 +30,10 @@ b0-rtl: $(b0_rtl)
 
 # Design files of the B0 sign-off. They name the patched RTL and run the
 # bench with the model in B0 mode.
-b0_designs = $(foreach level,$(PARTITIONS),$(b0_dir)/designs/$(level)_b0.json) $(b0_dir)/designs/xbar_slice_b0.json
+b0_partition_designs = $(foreach level,$(PARTITIONS),$(b0_dir)/designs/$(level)_b0.json)
+b0_designs = $(b0_partition_designs) $(b0_dir)/designs/xbar_slice_b0.json
 
-$(b0_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl
+$(b0_partition_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl
 	mkdir -p $(@D)
 	jq --arg rtl $(b0_dir)/rtl/ '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs |= map(. + " +revision_b0")' \
 	  $< > $@.new && mv $@.new $@
