@@ -125,3 +125,6 @@ records), passed in 14 min 53 s, and ci-29, on commit 7f1595a (the B0
 reroute's retry), passed in 15 min 24 s, both on a clean clone with an empty
 HOME while B0 runs went on beside them. The commits after it add records
 only.
+ci-30, on commit 85dee83 (make ir-split a reader of the reports again, and one
+rule for the top's B0 design file), passed in 12 min 53 s on a clean clone
+with an empty HOME.
