@@ -8,10 +8,17 @@ set corner [lindex [sta::scenes] 0]
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 
 # The constraints leave the clock ports undriven while TIMING_VIEW is set,
-# because the view would count that driver into every arc.
+# because the view would count that driver into every arc. The data inputs'
+# driving cell is left out here too: the level above drives each pin with
+# its own cells, and a driver counted into the view's input arcs would make
+# the top's hold on them look better by that driver's delay.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell { args } {}
 read_sdc $::env(XBAR_SDC)
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
 source $::env(PROJECT_ROOT)/flow/common/analysis.tcl
 
 # Write the view without derates, because the top applies its own to every

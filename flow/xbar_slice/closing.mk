@@ -19,6 +19,10 @@ export XBAR_CLOCK_STAGE = 71
 export XBAR_CLOCK_TRUNK_INSET = 20
 export XBAR_CLOCK_PAD_STAGES = 2
 export XBAR_CLOCK_TAP_STAGES = 3
+# The arbiter's request registers sit early in its own tree, so that its tap
+# takes one more delay stage (about 24 ps at SS), as the specification's
+# clocking section derives.
+export XBAR_CLOCK_ARBITER_TAP_EXTRA = 1
 export XBAR_CLOCK_BAND = 47
 export XBAR_CLOCK_GATE_STAGES = 3
 export XBAR_CLOCK_BRANCH_SINKS = 12
@@ -30,3 +34,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_repair.tcl
 # range ends at the supply layer above it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/global_route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar_slice/detail_route_prepare.tcl
+
+# The routed top of route-15 read 400 to 470 ps of slew on about 300 nets
+# that the repair at global route had brought under 80% of the 320 ps limit,
+# up to 1.8 times the estimate, where the wire runs long through the strips
+# and channels. The top's repairs therefore aim 45% low.
+export SLEW_MARGIN = 45

@@ -159,7 +159,11 @@ foreach node $nodes {
   set tap_name ""
   if { $pin != "" } {
     set tap_net $node_net
-    for { set stage 1 } { $stage <= $::env(XBAR_CLOCK_TAP_STAGES) } { incr stage } {
+    set tap_stages $::env(XBAR_CLOCK_TAP_STAGES)
+    if { $name == "u_arbiter" } {
+      incr tap_stages $::env(XBAR_CLOCK_ARBITER_TAP_EXTRA)
+    }
+    for { set stage 1 } { $stage <= $tap_stages } { incr stage } {
       set tap_net [trunk_buffer clktap_${index}_delay$stage $pin_x $node_y $tap_net]
     }
     set tap_net [trunk_buffer clktap_$index $pin_x $node_y $tap_net]

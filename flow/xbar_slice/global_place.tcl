@@ -57,41 +57,50 @@ puts "Schedule stages: $released registers released"
 # quadrants' pins, up to 700 um from their ports, so that one output buffer
 # drove the whole wire with 1.8 ns of slew. Every port buffer that stands
 # more than 20 um from its port moves to the port, and the resize step then
-# buffers the long net behind it. The scan stitch puts the buffer of each of
-# the top's own scan outputs beside the chain's last flop, up to 300 um from
-# its port, where it drove 795 ps of slew onto the port, so it moves too.
-set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-    continue
-  }
-  set buffer ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [regexp {^((input|output)[0-9]+|scan_out_[0-9]+_buffer)$} [$inst getName]]
-      && [string match BUF* [[$inst getMaster] getName]] } {
-      set buffer $inst
+# buffers the long net behind it. The scan stitch, which runs after this
+# first move, puts the buffer of each of the top's own scan outputs beside
+# the chain's last flop, up to 440 um from its port, where it drove up to
+# 1.0 ns of slew onto the port (route-15), so the move runs again after it.
+proc move_port_buffers { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
     }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [regexp {^((input|output)[0-9]+|scan_out_[0-9]+_buffer)$} [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]] } {
+        set buffer $inst
+      }
+    }
+    if { $buffer == "" } {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set box [$buffer getBBox]
+    if { abs([$box xMin] - $port_x) + abs([$box yMin] - $port_y) <= 20 * $dbu } {
+      continue
+    }
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr { min(max($port_x, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($port_y, [$core yMin]), [$core yMax] - $height) }]
+    $buffer setLocation $x $y
+    incr moved
   }
-  if { $buffer == "" } {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found port_x port_y
-  set box [$buffer getBBox]
-  if { abs([$box xMin] - $port_x) + abs([$box yMin] - $port_y) <= 20 * $dbu } {
-    continue
-  }
-  set width [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
-  set x [expr { min(max($port_x, [$core xMin]), [$core xMax] - $width) }]
-  set y [expr { min(max($port_y, [$core yMin]), [$core yMax] - $height) }]
-  $buffer setLocation $x $y
-  incr moved
+  return $moved
 }
-puts "Port buffers: $moved moved to their ports"
+puts "Port buffers: [move_port_buffers] moved to their ports"
 
 source $::env(PROJECT_ROOT)/flow/xbar_slice/channel_repeaters.tcl
 
 source $::env(PROJECT_ROOT)/flow/common/global_place.tcl
+
+# the scan outputs' buffers, which the stitch has just made
+puts "Port buffers: [move_port_buffers] moved to their ports after the scan stitch"
