@@ -1086,7 +1086,8 @@ corner.
        length. The chains to the arbiter and north nodes have six stages.
    * - Taps
      - At each partition node, three delay buffers and a tap buffer beside the
-       partition's clock pin (the middle of its south edge).
+       partition's clock pin (the middle of its south edge). The arbiter's
+       tap has a fourth delay buffer.
    * - Pads and hubs
      - At each node, two pad stages (none at the arbiter and north nodes,
        whose chains are two stages longer), then a hub pair into each strip,
@@ -1150,7 +1151,19 @@ about 104 + 188 + 30 + 104 + 98 + 30 + 75 + 35 + 35 = 699 ps, and a gated
 register sits behind a branch, its clock gate and that gate's tree in place of
 the three delays. The arbiter's tree is about 75 ps shorter than the
 quadrant's, which its chain's two extra stages (94 ps) make up, and its two
-missing pads keep its top branches on the same total. The chains that zig-zag
+missing pads keep its top branches on the same total.
+
+The arbiter's request registers, where the 650 ps request budget ends, sit
+about 30 ps ahead of its own tree's mean (196 to 272 ps from its clock pin
+at SS, the request registers near 195). Their window is the narrowest of
+the top's ports: in route-15 the request inputs met setup by 2.1 ps at SS
+and hold by 16.2 ps at FF, and with the trunk 20 um from the column, which
+no longer delays the arbiter's chain, setup read -12.3 ps at global route
+(chain-1). Each input is a port buffer and a short wire at the top, so the
+top can only place the window. The fourth delay buffer in the arbiter's tap
+(24 ps at SS, about 15 ps at FF) moves it toward setup. It can gain setup
+only as long as hold at FF keeps the repair's 10 ps margin, because any hold
+buffer that the repair then adds takes its delay back from setup. The chains that zig-zag
 (rows 2 and 3) reach their nodes 11 to 21 ps after the straight ones, because
 each of their stages runs in both directions, so the partitions' arrivals
 spread by about 20 ps.

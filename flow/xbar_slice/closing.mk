@@ -26,6 +26,9 @@ export XBAR_CLOCK_ARBITER_TAP_EXTRA = 1
 export XBAR_CLOCK_BAND = 47
 export XBAR_CLOCK_GATE_STAGES = 3
 export XBAR_CLOCK_BRANCH_SINKS = 12
+# The top's ring sinks sit behind four delay stages, about the 120 ps at SS
+# of a quadrant's ring tree from its pin to its ring registers.
+export XBAR_RING_SINK_STAGES = 4
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_slice/cts_repair.tcl
 

@@ -383,31 +383,24 @@ foreach node $partition_nodes {
 }
 puts "Clock tree: ring clock chains to [llength $partition_nodes] partitions"
 
-# The top's own ring clock sinks, the ring stage's clock gate and one
-# register, stand together in the east strip, so a chain like the
-# partitions' ends at their centre. Two branch buffers in the channel above
-# the arbiter, driven from the port net itself, had given the gate 650 ps of
-# slew at FF and clocked the ring registers about 0.5 ns after the
-# partitions' ring pins.
-set sum_x 0
-set sum_y 0
+# Each of the top's own ring clock sinks (the ring stage's clock gate and
+# register, and the ring-domain scan heads) gets a chain of its own, with the
+# partitions' stage count, and a tap beside it behind delay stages that stand
+# for a partition's own ring tree. One chain to the sinks' centre, whose end
+# the tree builder buffered across the die, clocked them about 210 ps after
+# the partitions' ring registers at SS and gave the scan heads 92 ps of clock
+# slew at TT (route-15).
+set index 0
 foreach iterm $ring_sinks {
-  lassign [$iterm getAvgXY] found x y
-  set sum_x [expr { $sum_x + $x }]
-  set sum_y [expr { $sum_y + $y }]
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  set net [ring_chain clkringsink_$index $stages $ring_root $ring_port_x $ring_root_y $sink_x $sink_y]
+  for { set stage 1 } { $stage <= $::env(XBAR_RING_SINK_STAGES) } { incr stage } {
+    set net [trunk_buffer clkringsink_${index}_delay$stage $sink_x $sink_y $net]
+  }
+  $iterm connect $net
+  incr index
 }
-set sink_count [llength $ring_sinks]
-set ring_stage_net [ring_chain clkringstage $stages $ring_root $ring_port_x $ring_root_y \
-  [expr { $sum_x / $sink_count }] [expr { $sum_y / $sink_count }]]
-foreach iterm $ring_sinks {
-  $iterm connect $ring_stage_net
-}
-puts "Clock tree: $sink_count ring clock sinks of the top on a chain of their own"
-
-# The tree builder buffers the chain's end, which spans the south strip
-# to the east strip. One buffer drove it with 677 ps of slew at the scan
-# head registers.
-lappend clock_nets [$ring_stage_net getName]
+puts "Clock tree: [llength $ring_sinks] ring clock sinks of the top, each on a chain of its own"
 
 # The tree builder splits the net list at spaces and looks each name up as
 # stored, so the names are joined without list quoting.
