@@ -147,7 +147,7 @@ $$($(1)_dir)/stamps/detail_route: $(common_detail_route) $$($(1)_closing_config)
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
 
-$$($(1)_dir)/stamps/final: $(common_final) $$($(1)_closing_config) $$($(1)_sdc) FORCE
+$$($(1)_dir)/stamps/final: $(common_final) $$(wildcard flow/$(1)/vt_*.tcl) $$($(1)_closing_config) $$($(1)_sdc) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum | cmp -s - $$@ || sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@
 
@@ -230,6 +230,11 @@ $(1)_routed_db := $$($(1)_dir)/results/5_route.odb
 $(1)_fill = $$($(1)_closing) do-6_1_fill do-6_1_fill.sdc
 endif
 
+# The slice's hold swaps are held to the slew and capacitance limits before
+# they are applied.
+xbar_slice_vt_guard = $(xbar_slice_closing) $(xbar_slice_corner_libs) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/xbar_slice/vt_eco_guard.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_guard run
+
 # Vt swap on the extracted routed database, then extraction and final report
 $$($(1)_dir)/results/6_final.odb: $$($(1)_routed_db) $$($(1)_dir)/stamps/final
 	@echo "== $(1): Vt swap and final report"
@@ -237,6 +242,7 @@ $$($(1)_dir)/results/6_final.odb: $$($(1)_routed_db) $$($(1)_dir)/stamps/final
 	$$($(1)_fill)
 	$$($(1)_closing) $$($(1)_corner_libs) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_vt_eco run
+	$$($(1)_vt_guard)
 	$$($(1)_closing) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_apply run
 	$$($(1)_closing) $$($(1)_corner_libs) do-6_final.sdc do-6_report
 
