@@ -183,15 +183,18 @@ xbar_slice_b0_gds = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b
 xbar_slice-b0: $(xbar_slice_b0_dir)/results/6_final.gds
 
 $(xbar_slice_b0_dir)/results/6_final.gds: $(xbar_slice_dir)/results/6_final.odb $(xbar_slice_b0_gds) \
-  $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/views/$(level)_final.lef)
-	@echo "== xbar_slice B0: layout stream with the B0 partitions"
+  $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/views/$(level)_final.lef) eco/xbar_slice_b0.tcl
+	@echo "== xbar_slice B0: database and layout stream with the B0 partitions"
 	for level in $(PARTITIONS); do \
 	  scripts/compare_abstracts.sh $(abspath $(BUILD))/$$level/views/$${level}_final.lef \
 	    $(abspath $(BUILD))/$${level}_b0/views/$${level}_final.lef || exit 1; \
 	done
 	rm -rf $(xbar_slice_b0_dir)/results
 	mkdir -p $(addprefix $(xbar_slice_b0_dir)/,results logs objects reports)
-	cp $(addprefix $(xbar_slice_dir)/results/6_final.,odb def v sdc spef) $(xbar_slice_b0_dir)/results/
+	cp $(addprefix $(xbar_slice_dir)/results/6_final.,def v sdc spef) $(xbar_slice_b0_dir)/results/
+	$(xbar_slice_b0_closing) XBAR_A0_DEF=$(xbar_slice_dir)/results/6_final.def \
+	  XBAR_B0_LEFS='$(twin_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/views/$(level)_final.lef)' \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/eco/xbar_slice_b0.tcl RUN_LOG_NAME_STEM=6_0_b0_database run
 	lefs=$$($(xbar_slice_b0_closing) -s print-ADDITIONAL_LEFS | sed 's/^ADDITIONAL_LEFS: *//') \
 	  && $(xbar_slice_b0_closing) ADDITIONAL_LEFS="$$lefs $(twin_lef)" ADDITIONAL_GDS='$(twin_gds) $(xbar_slice_b0_gds)' do-gds
 

@@ -14,7 +14,8 @@ synth = "$build/xbar_slice/results/1_2_yosys.v"
 odb = "$build/xbar_slice_b0/results/6_final.odb"
 gds = "$build/xbar_slice_b0/results/6_final.gds"
 
-# The top keeps A0's database, and only its partitions' metal differs.
+# The top's B0 database is A0's routed layout read onto the B0 partitions'
+# abstracts, so only the partitions' metal differs.
 [frozen]
 start = "$build/xbar_slice/results/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline"]
