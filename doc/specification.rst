@@ -1075,15 +1075,17 @@ corner.
      - Structure
    * - Root
      - One buffer in the west strip, midway between the nodes of rows 4 and 1
-       (y = 421 um), 20 um west of the column's edge (51 um from the clock
+       (y = 421 um), 20 um west of the column's edge (79 um from the clock
        pin). The chains run up and down the strip at the same distance from
        the column.
    * - Chains
      - One chain from the root to a node in each channel or strip below a
        partition and one in the north strip. Each stage is about 71 um long.
        The four quadrant chains have four stages each. A chain to a nearer node
-       swings across the strip on alternate stages, so that it keeps the same
-       length. The chains to the arbiter and north nodes have six stages.
+       swings west on odd stages and back on even ones, so that every stage
+       keeps the same length. The chains to rows 2 and 3 swing about 47 um,
+       to within 3 um of the core's west edge. The chains to the arbiter and
+       north nodes have six stages.
    * - Taps
      - At each partition node, three delay buffers and a tap buffer beside the
        partition's clock pin (the middle of its south edge). The arbiter's
@@ -1126,7 +1128,7 @@ are these. The fast corner scales every stage by about 0.64.
      - buffer beside the tap
      - 24
    * - Tap
-     - buffer and 65 um to the partition pin
+     - buffer and 80 um to the partition pin
      - 32
    * - Pad stage
      - buffer and 71 um into the strip and back
@@ -1208,15 +1210,21 @@ quadrant pin about 250 ps after the clock port. The quadrant's own tree adds
 up to 356 ps (route-10), so its latest register sits at least 600 ps after
 the port, and no distribution can meet 400 ps for the slice. The top's own
 registers need the pads, hub pair, leaf and branch to reach the strips, which
-the tap's three delay stages match, so the quadrant's pin comes at about 390
-ps. A quadrant at its own limit of 400 ps then ends at about 790 ps, and the
-flat limit is 800 ps.
+the tap's three delay stages match. By the stage table the quadrant's pin
+comes at about 426 ps at SS (root 104, chain 188, node 30, taps 72, tap 32),
+so a quadrant at its own limit of 400 ps ends at about 826 ps and one at its
+measured 356 ps at about 782 ps. The arbiter, behind two more chain stages
+and a fourth tap delay, reaches its pin at about 544 ps and its latest
+register (272 ps) at about 816 ps. The structure therefore cannot hold every
+register under the flat limit of 800 ps at SS, which stays the target and is
+missed by that margin (839 ps in route-15's flat timing).
 
 The top's port budgets count from the mean clock arrival at its registers,
 which lies one insertion delay after the ``core_clk`` pin. A link controller
-must therefore clock its registers at that arrival, within the 50 ps by which
-sign-off lets the port registers differ from the mean, or the request and grant budgets
-of 650 ps do not hold at its end. The insertion delay at each corner is a
+must therefore clock its registers at that arrival. Any offset of its clock
+from that arrival comes out of its 650 ps request and grant budgets, because
+the slice's own port registers already use the window that remains (the
+request inputs' setup and hold margins are a few ps each at SS and FF). The insertion delay at each corner is a
 figure of the routed top's sign-off (``clock_latency_ns``), which the
 integration notes carry once the top is routed.
 
