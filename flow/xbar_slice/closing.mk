@@ -23,6 +23,7 @@ export XBAR_CLOCK_TAP_STAGES = 3
 # takes one more delay stage (about 24 ps at SS), as the specification's
 # clocking section derives.
 export XBAR_CLOCK_ARBITER_TAP_EXTRA = 1
+export XBAR_CLOCK_ARBITER_NODE_DELAY = 2
 export XBAR_CLOCK_BAND = 47
 export XBAR_CLOCK_GATE_STAGES = 3
 export XBAR_CLOCK_BRANCH_SINKS = 12

@@ -180,6 +180,16 @@ foreach node $nodes {
     set pad_net [trunk_buffer clkpad_${index}_$pad $pad_x $pad_y $pad_net]
   }
 
+  # The arbiter node's hubs lose half their leaves below the core, and its
+  # bands came 30 to 40 ps ahead of the others at the tree step and up to
+  # 90 ps ahead of the registers' mean in sign-off (route-15), so its hubs
+  # sit behind delay buffers at the node.
+  if { $name == "u_arbiter" } {
+    for { set stage 1 } { $stage <= $::env(XBAR_CLOCK_ARBITER_NODE_DELAY) } { incr stage } {
+      set pad_net [trunk_buffer clkpad_${index}_delay$stage $trunk_x $node_y $pad_net]
+    }
+  }
+
   # Both hubs span the run across the column, so the west one takes a
   # detour of the same length.
   set hubs [list \
