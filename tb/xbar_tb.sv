@@ -331,8 +331,8 @@ module xbar_tb;
     if (!expect_ack && result !== 32'h0bad_cafe) fail($sformatf("read hop %0d address %h not performed but data changed to %h", hop, address, result));
   endtask
 
-  // poll a status register until the expected value appears
-  task automatic poll_status(input int hop, input logic [17:0] expect_value, input int bound_reads);
+  // poll a status register until the expected value appears; a subject heads the failure
+  task automatic poll_status(input int hop, input logic [17:0] expect_value, input int bound_reads, input string subject = "");
     logic ack;
     logic [31:0] result;
     int reads;
@@ -342,7 +342,8 @@ module xbar_tb;
       reads++;
     end while ((ack !== 1'b1 || result !== {14'b0, expect_value}) && reads < bound_reads);
     if (ack !== 1'b1 || result !== {14'b0, expect_value}) begin
-      fail($sformatf("status of hop %0d reads %h (ack %b), expected %h", hop, result, ack, expect_value));
+      fail($sformatf("%sstatus of hop %0d reads %h (ack %b), expected %h", subject == "" ? "" : {subject, ": "},
+                     hop, result, ack, expect_value));
     end else begin
       $display("status of hop %0d reads %h after %0d reads", hop, result[17:0], reads);
     end
@@ -1725,20 +1726,16 @@ module xbar_tb;
     end
   endtask
 
-  // Grant one cell that the card sends too late for its slot. In B0 the slot shows nothing at
-  // egress.
-  task automatic late_slot(input int hop);
-    int source;
-    int destination;
+  // Grant one cell that the card sends extra cycles past its allowance, too late for its
+  // slot. In B0 the slot shows nothing at egress.
+  task automatic late_cell_slot(input int source, input int destination, input int extra);
     int granted_before;
     int shown;
     longint slot_start;
-    source = late_input[hop];
-    destination = late_output[hop];
     wait_sent(source);
     granted_before = line_cards.grant_history[source].size();
     line_cards.late_next[source] = 1'b1;
-    line_cards.late_extra[source] = 2;
+    line_cards.late_extra[source] = extra;
     line_cards.add_cells(source, destination, 1);
     wait_grants(source, granted_before + 1, 200);
     slot_start = line_cards.grant_history[source][granted_before] + 8 * offset + 1;
@@ -1749,8 +1746,13 @@ module xbar_tb;
       @(negedge core_clk);
     end
     $display("late slot of input %0d at output %0d from edge %0d: %0d beats shown", source, destination, slot_start, shown);
-    if (revision_b0 && shown != 0) fail($sformatf("late slot at output %0d shows %0d beats in B0", destination, shown));
+    if (revision_b0 && shown != 0) fail($sformatf("late slot of input %0d at output %0d shows %0d beats in B0", source, destination, shown));
     wait_sent(source);
+  endtask
+
+  // late slot on the chosen lane of one quadrant
+  task automatic late_slot(input int hop);
+    late_cell_slot(late_input[hop], late_output[hop], 2);
   endtask
 
   // read STATUS of every quadrant, each flag in the core for long enough to be seen
@@ -1759,9 +1761,66 @@ module xbar_tb;
     for (int hop = 1; hop <= 4; hop++) ring_read(hop, ADDRESS_STATUS, 1'b1, {14'b0, expected[hop]});
   endtask
 
+  // One late cell on a lane, followed by a normal cell. The late cell must set the late-cell
+  // flag of the lane's quadrant and not that of the quadrant with the other output half, and
+  // a write of one must clear the flag again.
+  task automatic late_lane(input int source, input int output_half);
+    int hop;
+    int other_hop;
+    string subject;
+    logic [17:0] late_bit;
+    hop = quadrant_hop(source / QUADRANT_PORTS, output_half);
+    other_hop = quadrant_hop(source / QUADRANT_PORTS, 1 - output_half);
+    subject = $sformatf("late cell on lane %0d of hop %0d (input %0d)", source % QUADRANT_PORTS, hop, source);
+    late_bit = revision_b0 ? 18'h1_0000 : 18'h0;
+
+    // Send the late cell 12 cycles past its allowance, so that its sop is decided after S.
+    // Two cycles, as in the first part, make a cell that completes in its slot, which the
+    // write controller stores instead of taking its late case.
+    late_cell_slot(source, late_output[hop], 12);
+    line_cards.add_cells(source, late_output[hop], 1);
+
+    // check the flag of this quadrant alone
+    poll_status(hop, late_bit, 8, subject);
+    poll_status(other_hop, 18'h0, 1, subject);
+
+    // clear it for the next lane
+    ring_write(hop, ADDRESS_STATUS, 32'h0001_0000, 1'b1);
+    poll_status(hop, 18'h0, 8, subject);
+  endtask
+
+  // Every lane of one input half, in both output halves. The lane's next cell must still be
+  // delivered, since the late cell advances the write index without being stored.
+  task automatic late_every_lane(input int input_half);
+    int source;
+    int delivered_before;
+    int delivered;
+    bit traffic_before;
+    for (int lane = 0; lane < QUADRANT_PORTS; lane++) begin
+      source = input_half * QUADRANT_PORTS + lane;
+
+      // Stop the random cells of the input and let its last ones leave, so that the count of
+      // cells delivered from it starts from the two lanes alone.
+      traffic_before = line_cards.traffic_on[source];
+      line_cards.traffic_on[source] = 1'b0;
+      wait_sent(source);
+      wait_cycles(8 * (offset + 3));
+      delivered_before = scoreboard.delivered_from[source];
+
+      for (int output_half = 0; output_half < 2; output_half++) late_lane(source, output_half);
+
+      // count the cells delivered after the late ones
+      wait_sent(source);
+      wait_cycles(8 * (offset + 3));
+      delivered = scoreboard.delivered_from[source] - delivered_before;
+      if (delivered != 2) fail($sformatf("input %0d delivered %0d cells after its two late ones, 2 expected", source, delivered));
+      line_cards.traffic_on[source] = traffic_before;
+    end
+  endtask
+
   // A late slot in each quadrant in turn sets that quadrant's late-cell flag and no other.
   // The flag stays through normal slots, reads and writes of zero to it, and clears on a
-  // write of one to bit 16.
+  // write of one to bit 16. Then each of the 64 lanes sets its own quadrant's flag.
   task automatic run_late_flag();
     logic [17:0] expected [1:4];
     set_delays(1, 8 * OFFSET_RESET - 11, 10);
@@ -1794,8 +1853,18 @@ module xbar_tb;
       expected[hop] = 18'h0;
       check_all_status(expected);
     end
-    $display("late slots: %0d granted, %0d seen at egress", line_cards.late_cells_granted(), scoreboard.late_slots_seen);
     if (line_cards.late_cells_granted() != 4) fail("not every quadrant had its late slot");
+
+    // Make every lane of every quadrant late in turn. The two input halves run side by side,
+    // since they share no input, quadrant or late output.
+    $display("part late cell on every lane");
+    fork
+      late_every_lane(0);
+      late_every_lane(1);
+    join
+    check_all_status(expected);
+    $display("late slots: %0d granted, %0d seen at egress", line_cards.late_cells_granted(), scoreboard.late_slots_seen);
+    if (line_cards.late_cells_granted() != 4 + 2 * PORTS) fail("not every lane had its late slot");
     if (revision_b0 && scoreboard.late_slots_seen != 0) fail("a late slot went out with valid high in B0");
     scoreboard.late_slots_allowed = 1'b0;
     drain();
