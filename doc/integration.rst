@@ -19,92 +19,142 @@ listed under Open items below, each with its figure.
 Hand-off files
 ==============
 
-Every file is built in ``build/`` from a clean checkout. A0 is built from the
-RTL, and B0 is a metal-only change scripted on the routed A0 databases of the
-partitions. The top changes in B0 only by the partitions' new views.
+A0 is built from the RTL. B0 is a metal-only change of both partitions,
+scripted on their routed A0 databases. It rewires spares that A0 placed and
+keeps every cell in its A0 place. The spare-use record (Spare use in B0,
+written by ``make spare-use`` in b0-2) lists each spare taken, 26 of the 960
+in the quadrant and 1 of the 960 in the arbiter. The B0 top is a database of
+its own, in which the A0 top's routed layout is read onto the B0 partitions'
+abstracts, so the top's own cells and wires are A0's and only the
+partitions' metal differs. ``make xbar_slice-b0`` builds it only when each
+B0 partition's abstract compares equal to its A0 abstract, and it streams
+the B0 top's GDS with the B0 partitions merged.
+
+``make handoff-a0`` and ``make handoff-b0`` build whatever their revision
+still lacks and copy the files that you read into ``build/handoff/a0`` and
+``build/handoff/b0``. Each run empties its folder first and prints the list
+of files that it wrote. Neither target has been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 34 20
+   :widths: 30 32 38
 
    * - File
-     - Target
-     - Location
-     - State
-   * - GDS of the slice, A0, with both partitions and every cell layout
-       merged in
-     - ``make xbar_slice-gds``
+     - In ``build/handoff/REVISION``
+     - Copied from, in A0
+   * - GDS of the slice, with both partitions and every cell layout merged
+     - ``gds/xbar_slice.gds``
      - ``build/xbar_slice/results/6_final.gds``
-     - built in route-11
-   * - GDS of each partition, A0
-     - ``make LEVEL-gds``
-     - ``build/LEVEL/results/6_final.gds``
-     - built in route-11
-   * - GDS of each partition, B0
-     - ``make LEVEL-b0-gds``
-     - ``build/LEVEL_b0/results/6_final.gds``
-     - not yet built
-   * - GDS of the slice, B0
-     - none yet
-     -
-     - planned
-   * - base layers of A0 against B0
-     - ``make compare-base-layers BASE_LEVEL=LEVEL``
-     - ``build/checks/base_layers/LEVEL.txt``
-     - runs once B0 is built
    * - LEF of the slice
-     - none yet
-     -
-     - planned
+     - ``lef/xbar_slice.lef``
+     - ``build/xbar_slice/views/xbar_slice_final.lef``
    * - Liberty of the slice, slow, typical and fast
-     - none yet
-     -
-     - planned
-   * - LEF and Liberty of each partition (slow, typical, fast)
-     - ``make LEVEL-final-views``
-     - ``build/LEVEL/views/LEVEL_final.lef``, ``LEVEL_slow.lib``,
-       ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - built in route-11
+     - ``lib/xbar_slice_slow.lib``, ``xbar_slice_typical.lib``,
+       ``xbar_slice_fast.lib``
+     - ``build/xbar_slice/views/``
    * - netlist of each level
-     - ``make LEVEL-final``
+     - ``netlist/LEVEL.v``
      - ``build/LEVEL/results/6_final.v``
-     - built in route-11
-   * - SPEF of each level at SS, TT and FF
-     - ``make signoff-levels``
-     - ``build/signoff/LEVEL/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``
-     - built in route-11
+   * - SPEF of each level, for every corner
+     - ``spef/LEVEL.spef``
+     - ``build/LEVEL/results/6_final.spef``
    * - SDC of each level, modes ``func`` and ``shift``
-     - source files
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     - present
-   * - SDC of each level as written by the flow, mode ``func``
-     - ``make LEVEL-final``
-     - ``build/LEVEL/results/6_final.sdc``
-     - built in route-11
-   * - supply sources for sign-off (bumps)
-     - ``make bumps``
-     - ``signoff/xbar_slice.bumps.toml``
-     - present
-   * - scan chain lists and spare cells
-     - ``make LEVEL-global_place``
-     - ``build/LEVEL/results/scan_chains.tsv``, ``spares.tsv``
-     - built in route-11
-   * - Vt swaps of the final stage
-     - ``make LEVEL-final``
-     - ``build/LEVEL/results/vt_eco.tsv``
-     - built in route-11
+     - ``sdc/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/``
 
-LEVEL stands for ``xbar_quadrant``, ``xbar_arbiter`` or ``xbar_slice``. No
-target collects the set into one folder yet. The level rules define
-``xbar_slice-final-views`` too, but it has not been run on the top, and the
-slice's LEF and Liberty are planned with it.
+REVISION is ``a0`` or ``b0``, and LEVEL stands for ``xbar_quadrant``,
+``xbar_arbiter`` or ``xbar_slice``. In B0 every file but the SDC is copied
+from the level's B0 folder (``build/LEVEL_b0``), and the SDC files serve
+both revisions. The B0 top's netlist and SPEF are the A0 top's, which ``make
+xbar_slice-b0`` copies into its folder, and its Liberty is timed against the
+B0 partitions' views.
+
+The hand-off targets call the targets below, which build every file in
+``build/`` from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Target
+     - Writes
+     - Built
+   * - ``make LEVEL-final``
+     - the routed level's netlist, SPEF and SDC (mode ``func``) in
+       ``build/LEVEL/results/6_final.v``, ``6_final.spef`` and
+       ``6_final.sdc``, and its Vt swaps in ``vt_eco.tsv``
+     - partitions in route-14, top in route-15
+   * - ``make LEVEL-gds``
+     - the level's GDS in ``build/LEVEL/results/6_final.gds``, the slice's
+       with both partitions and every cell layout merged
+     - partitions in route-14, top in route-15
+   * - ``make LEVEL-final-views``
+     - the level's LEF and Liberty from its routed database,
+       ``build/LEVEL/views/LEVEL_final.lef``, ``LEVEL_slow.lib``,
+       ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``
+     - partitions in route-14, not run yet on the top
+   * - ``make LEVEL-b0`` (partitions)
+     - the partition's B0 database, netlist, SPEF, GDS, LEF and Liberty in
+       ``build/LEVEL_b0/``
+     - b0-2
+   * - ``make xbar_slice-b0``
+     - the B0 top's database and GDS in ``build/xbar_slice_b0/results/``
+     - route-15, by the earlier form of the target, which copied the A0
+       top's database
+   * - ``make handoff-b0``
+     - the B0 top's LEF and Liberty in ``build/xbar_slice_b0/views/``,
+       besides the hand-off folder
+     - not run yet
+   * - ``make handoff-a0``, ``make handoff-b0``
+     - ``build/handoff/a0``, ``build/handoff/b0``
+     - not run yet
+
+These targets check the builds and write the records that go with them.
+``make signoff-levels`` runs the sign-off of every level in both revisions,
+and ``make signoff`` adds the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Target
+     - Writes
+     - Run
+   * - ``make signoff-LEVEL``
+     - the A0 sign-off of the level in ``build/signoff/LEVEL``
+     - SIGNOFF PASS on both partitions in route-14, open checks on the top in
+       route-15 (see Open items)
+   * - ``make signoff-LEVEL_b0``
+     - the B0 sign-off of the level in ``build/signoff/LEVEL_b0``
+     - SIGNOFF PASS on the arbiter in b0-2 and on the quadrant in route-15,
+       open checks on the top in route-15
+   * - ``make b0-base-layers`` (both partitions), ``make
+       compare-base-layers BASE_LEVEL=LEVEL``
+     - the layers under M1 of the level's A0 and B0 GDS compared, in
+       ``build/checks/base_layers/LEVEL.txt``
+     - equal on both partitions in b0-2, no run recorded on the slice
+   * - ``make spare-use``
+     - the spare-use record (Spare use in B0), from the A0 and B0 databases
+       of both partitions
+     - b0-2
+   * - ``make LEVEL-global_place``
+     - scan chain lists and spare cells in
+       ``build/LEVEL/results/scan_chains.tsv`` and ``spares.tsv``
+     - route-14
+   * - ``make bumps``
+     - the supply sources for sign-off (bumps) in
+       ``signoff/xbar_slice.bumps.toml``
+     - committed
 
 The slice's netlist instantiates ``xbar_quadrant`` and ``xbar_arbiter`` by
 name, so read it with both partitions' netlists. The quadrant's netlist
 instantiates the staging SRAM ``fakeregfile_64x64`` of the ASAP7 platform,
 which has a LEF and a Liberty but no layout, so its cell in every GDS is
-empty. The partitions' Liberty views carry no derate, so apply your own (5% on cells
-and nets, 10% on SRAM instances, as in the specification's Targets).
+empty. The flow writes the slice's Liberty views, like the partitions',
+without derates and without a driving cell on the inputs, because the level
+above applies its own. Apply your own derate (5% on cells and nets, 10% on
+SRAM instances, as in the specification's Targets) and time each input with
+the cell that drives it on the chip.
 
 The base-layer comparison flattens both GDS of a level and XORs every layer
 under M1 that either carries. In route-11 these are well, fin, Active, Gate,
@@ -113,14 +163,18 @@ and only the cell layouts of the library carry them. It also compares
 the placements of the SRAM instances, because their cells carry no layout. It
 prints each differing layer with its first locations and fails on any
 difference. On the route-11 GDS it took about a minute for a partition and
-38 minutes for the slice, at one thread and under 1.6 GB.
+38 minutes for the slice, at one thread and under 1.6 GB. In b0-2 it found
+every layer under M1 equal between A0 and B0 on both partitions.
 
-The sign-off run extracts each level once for each corner. In route-11 the
-three SPEF files of each level are identical, because the kit gives a single
-set of extraction rules. The constraint files in ``constraints/`` set the
-port budgets through ``at_mean_arrival``, which the sign-off command supplies,
-so a tool without it must read the flow's ``6_final.sdc``, where each budget
-refers to the clock pin of the register whose arrival lies nearest the mean.
+The kit gives a single set of extraction rules, so the one SPEF of each level
+that the final stage writes serves every corner, and the hand-off carries
+that one. The sign-off run extracts each level once for each corner, and in
+route-11 the three SPEF files of each level were identical. The constraint
+files in ``constraints/`` set the port budgets through ``at_mean_arrival``,
+which the sign-off command supplies. A tool without it must read the flow's
+``build/LEVEL/results/6_final.sdc``, which the hand-off folder does not
+carry, and where each budget refers to the clock pin of the register whose
+arrival lies nearest the mean.
 
 
 Pins
@@ -299,10 +353,10 @@ registers about it (section Clocking). Every core port of the slice is timed
 against that one reference, so a link controller clocked earlier or later
 than it moves the budget by the difference.
 
-The position of the ``core_clk`` pin and the clock arrival at each corner are
-given in the specification (section Clocking), which will be updated with the
-top's new core clock distribution. The ``ring_clk`` pin is on the south edge,
-at x = 39.42 um in route-11.
+The position of the ``core_clk`` pin and the top's core clock distribution
+are given in the specification (section Clocking). The clock arrival of the
+routed top at each corner is not given yet. The ``ring_clk`` pin is on the
+south edge, at x = 39.42 um in route-11.
 
 
 Power
@@ -329,8 +383,8 @@ partition's drop adds to the top's drop at its supply pins.
      - Run
    * - top (``xbar_slice``)
      - 2.5%
-     - 4.40% and 5.25% (open)
-     - route-11 sign-off
+     - 1.96% and 2.33%
+     - route-15 sign-off
    * - each ``xbar_quadrant``
      - 0.5%
      - 0.42% and 0.46%
@@ -341,13 +395,14 @@ partition's drop adds to the top's drop at its supply pins.
      - route-11 sign-off
    * - total per rail
      - 3.0%
-     -
-     -
+     - 2.79%, the top's and a quadrant's worst drops
+     - route-15 IR split (route-14 partitions)
 
-The route-11 sign-off of the top puts the slice at 624.7 mW under the bench's
-workload, of which 536.5 mW is in the partitions (130.0 mW in each quadrant
-and 16.5 mW in the arbiter). Each of the 64 SRAMs counts a fixed 1.5 mW, so
-these and the drop figures are estimates.
+The route-15 sign-off of the top puts the slice at 624.9 mW under the bench's
+workload. Of this, 536.5 mW is in the partitions, whose own sign-offs give
+130.0 mW for each quadrant and 16.5 mW for the arbiter (route-11). Each of
+the 64 SRAMs counts a fixed 1.5 mW, so these and the drop figures are
+estimates.
 
 
 Resets
@@ -471,9 +526,10 @@ estimates:
 Open items
 ==========
 
-The route-11 run of the top leaves these items open that bear on
-integration. The pin faces come from the top's final check, and every other
-figure from its sign-off.
+The route-15 run of the top leaves these items open that bear on
+integration, each figure from its sign-off. Against route-11, setup,
+routing and the top's static drop now pass, and the top's final check finds
+every lane pin facing its partition.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +537,23 @@ figure from its sign-off.
 
    * - Item
      - Figure
-   * - setup at SS
-     - -18.9 ps, worst at ``request_valid[27]`` into ``u_arbiter``
-   * - hold at FF
-     - -43.3 ps, between two spare flops on a scan chain
+   * - hold at SS and FF
+     - -29.8 ps at SS (13 of 20,397 endpoints), worst on a scan shift from
+       ingress lane 15 to lane 19, and -29.0 ps at FF (20 endpoints)
+   * - output hold at FF
+     - -2.5 ps from ``spare_group8_flop_1`` to ``scan_out[53]``, 2 of 2,407
+       endpoints
    * - port register spread about the mean arrival
-     - up to 85.1 ps at SS, against the 50 ps that sign-off allows
-   * - static drop of the top
-     - 4.40% on VDD and 5.25% on VSS, against its 2.5% share
+     - up to 90.0 ps at SS (80 of 4,301 port registers over) and 58.7 ps at
+       FF (12 over), against the 50 ps that sign-off allows
    * - slew at SS
-     - 277 pins over 320 ps, worst ``scan_out[50]`` at 795 ps
-   * - detailed routing
-     - one short on M6 at the west edge of ``u_quadrant_in0_out1``
-   * - pin faces
-     - ``ingress_valid[0]`` lies at y = 709.79 um, 0.23 um below row 1, and
-       ``egress_valid[0]`` at y = 520.76 um, 0.13 um below row 2, both in the
-       channel under the row that they face
+     - 315 pins over 320 ps, worst ``scan_out[56]`` at 1,002 ps
+   * - capacitance at SS
+     - 5 pins over, worst the ingress port buffer ``input140`` at 32.2 fF
+       against 23.04 fF
+
+The B0 top's sign-off in route-15 misses the same checks with the same
+figures. Its frozen check, which compares the B0 top's placement, base
+layers, pins and outline with A0's, could not run, because the B0 top's
+database was then a copy of A0's. ``make xbar_slice-b0`` now writes a
+database of its own for the B0 top, which that check compares with A0's.

@@ -172,9 +172,9 @@ b0-base-layers: $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/resul
   $(abspath $(BUILD))/$(level)_b0/results/6_final.gds)
 	for level in $(PARTITIONS); do $(MAKE) --no-print-directory compare-base-layers BASE_LEVEL=$$level || exit 1; done
 
-# The top's B0 is the A0 top's routed database, streamed with the B0
-# partitions' layouts. Their abstracts must equal A0's, which the top was
-# built on.
+# The top's B0 database is the A0 top's routed layout read onto the B0
+# partitions' abstracts, streamed with their layouts. Those abstracts must
+# equal A0's, which the top was built on.
 xbar_slice_b0_dir := $(abspath $(BUILD))/xbar_slice_b0
 xbar_slice_b0_closing = $(call b0_orfs_call,xbar_slice,closing.mk)
 xbar_slice_b0_gds = $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)_b0/results/6_final.gds)
