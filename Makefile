@@ -230,11 +230,6 @@ $(1)_routed_db := $$($(1)_dir)/results/5_route.odb
 $(1)_fill = $$($(1)_closing) do-6_1_fill do-6_1_fill.sdc
 endif
 
-# The slice's hold swaps are held to the slew and capacitance limits before
-# they are applied.
-xbar_slice_vt_guard = $(xbar_slice_closing) $(xbar_slice_corner_libs) \
-  RUN_SCRIPT=$(PROJECT_ROOT)/flow/xbar_slice/vt_eco_guard.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_guard run
-
 # Vt swap on the extracted routed database, then extraction and final report
 $$($(1)_dir)/results/6_final.odb: $$($(1)_routed_db) $$($(1)_dir)/stamps/final
 	@echo "== $(1): Vt swap and final report"
@@ -297,6 +292,11 @@ $(1)-check-bad: $$($(1)_dir)/results/$(CHECK_STAGE).odb tests/cases/check_floorp
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The slice's hold swaps are held to the slew and capacitance limits before
+# they are applied.
+xbar_slice_vt_guard = $(xbar_slice_closing) $(xbar_slice_corner_libs) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/xbar_slice/vt_eco_guard.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_guard run
 
 
 # The flow's own checks must each stop on a fault planted in the quadrant's
