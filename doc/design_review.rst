@@ -15,7 +15,9 @@ finding is a budget or an estimate that was wrong without yet doing harm.
 
 The top's core clock distribution was redesigned during closure and reviewed
 the same way, by one reviewer who saw only the requirements and the changed
-plan. Its findings are rows 19 to 24.
+plan. Its findings are rows 19 to 24. The plan changed again when the trunk
+moved 20 um off the column and the arbiter's tap took a fourth delay stage,
+and a second such review gave rows 25 to 32.
 
 You run the bench runs by the names that the testbench gives them. Sign-off
 items are named by their check, and the B0 items come with the B0 change.
@@ -321,4 +323,80 @@ table says, and each answer was run as stated. The fixes of cases 15, 16 and
        top's reference with the arbiter's view.
      - sign-off ``slack`` on ``request_*`` and ``grant_*``, and ``make
        flat-timing``
-
+   * - 25
+     - By the plan's own stage table the quadrant pin comes at 426 ps at SS,
+       not the 390 ps that the flat derivation used, and the arbiter's latest
+       register at about 816 ps, so the structure cannot keep every register
+       under the flat limit of 800 ps.
+     - serious
+     - The derivation now uses the table's sums and states that the flat
+       limit is missed by that margin. The limit stays, and the miss stays
+       open with its figure.
+     - ``make flat-timing``
+   * - 26
+     - The arbiter's latest register and a top branch on its node lie about
+       127 ps apart at SS, and the node means alone span 85 ps, so the flat
+       skew limit of 100 ps cannot hold.
+     - serious
+     - None in the distribution, as for row 21. The flat skew stays open with
+       its figure.
+     - ``make flat-timing``
+   * - 27
+     - The link controller shares no clock path with the slice, so the 5%
+       derate on the whole path to the arbiter's registers (about 27 ps of
+       setup at SS and 17 ps of hold at FF) falls inside the 650 ps request
+       budget, and moving the arbiter's clock can only trade setup for hold.
+     - serious
+     - None yet. The fix is in the arbiter's own request budget, which would
+       have to hold the derate, and the arbiter closed again. The request
+       inputs' margins are sign-off figures of the top.
+     - sign-off ``slack`` on ``request_*``
+   * - 28
+     - The arbiter's fourth tap delay gains about 23 ps of setup at SS and
+       costs about 16 ps of hold at FF on the request inputs, which leaves
+       the hold margin near zero, and it costs the grant registers the same
+       setup. No run showed either.
+     - minor
+     - The delay stays. At global route in route-16 the request inputs met
+       setup by 5.3 ps at SS (chain-1: -12.3 ps) and hold met the repair's
+       10 ps margin at FF. The grant paths had 140 ps of setup slack in
+       route-15. The routed figures are still to be read in sign-off.
+     - sign-off ``slack`` on ``request_*`` and ``grant_*``
+   * - 29
+     - The plan let a link controller clock its registers up to 50 ps off
+       the slice's mean arrival, but the request inputs' window is only a few
+       ps wide at each end, so such an offset misses setup or hold by about
+       40 ps.
+     - serious
+     - The clocking section now charges any offset of the controller's clock
+       from the mean arrival to its 650 ps budgets.
+     - the specification's clocking section and the integration notes
+   * - 30
+     - Read late at SS, a quadrant's registers sit about 37 ps after the top's
+       own, which would cost the lane inputs part of their budget and break
+       the 30 ps minimum delay at FF.
+     - minor
+     - None. The sum mixed an early tree figure into a late one. The tree
+       step measures each partition with its view's insertion against every
+       branch, and the quadrants lie inside the branches' spread (669 to 689
+       ps against 636 to 720 ps at SS in route-16). The lane inputs are
+       timed by sign-off.
+     - the tree step's report and sign-off ``slack``
+   * - 31
+     - Balance by structure fails where the cells or wires of two paths
+       differ (zig-zag chains, pads standing for chain stages, the 79 um
+       north stages, the arbiter's chain standing for tree depth), and the
+       spread scales by 0.74 from SS to FF, not 0.64.
+     - minor
+     - The structure matches buffers and stage lengths, not wire direction.
+       The section keeps the tree step's figures at both corners, which come
+       from the placed wires, and sign-off reads both corners routed.
+     - the tree step's report and sign-off ``clocks``
+   * - 32
+     - With the trunk 20 um off the column, the root lies 79 um from the
+       clock pin and each tap 80 um from the trunk, not 51 and 65 um, and the
+       zig-zag chains swing on every stage to within 3 um of the core's edge.
+     - minor
+     - The section now gives the moved geometry. The chain builder stops
+       with FLW 777 if a swing would leave the core.
+     - the tree step of route-16

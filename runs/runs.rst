@@ -672,6 +672,26 @@ mutant trials.
      - 0
      - not run
      - not read
+   * - route-16
+     - 045c5c2, final stage again on 940a4e5
+     - xbar_slice
+     - detailed route and Vt swap; final stage stopped (error 127), rerun not finished
+     - -10.6 after routing (+5.3 at global route)
+     - -141.4 after routing
+     - -50.2 (-53.1 at SS) after routing (+10.0 at global route)
+     - 0
+     - 0
+     - 9,360.6 at global route
+   * - route-16
+     - 045c5c2
+     - xbar_quadrant_b0
+     - metal ECO rebuilt, reroute stopped in its second pass for memory
+     - not read
+     - not read
+     - not read
+     - not run
+     - 1,107 after pass 0
+     - not read
    * - skew-1
      - f17dbca
      - xbar_quadrant
