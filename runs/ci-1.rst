@@ -139,3 +139,8 @@ chain-1 on top of ci-32's code), passed in 11 min 22 s on a clean clone with
 an empty HOME.
 ci-34, on commit 1604ff8 (the final stage's starting database chosen in one
 place), passed in 12 min 14 s on a clean clone with an empty HOME.
+ci-35, on commit f3c3d9e (route-16's flow, bench and B0 top changes),
+passed in 11 min 56 s on a clean clone with an empty HOME while the top's
+final stage ran beside it.
+ci-36, on commit 940a4e5 (the hold-swap guard's make variable outside the
+level rules), passed in 9 min 55 s on a clean clone with an empty HOME.
