@@ -146,9 +146,18 @@ not read in this run.
 The next step, the new hold-swap guard, did not run: its make variable had
 been written inside the level rules' define, so its ORFS call expanded
 empty there and the recipe ran ``run`` alone (``make: *** [...] Error
-127``). Commit 940a4e5 defines it after the rules. The final stage was
-started again on that commit and had not finished when this record was
-written, so route-16 has no final report, GDS or sign-off.
+127``). Commit 940a4e5 defines it after the rules. The final stage then ran
+again on that commit and wrote the GDS. The guard gave 25 hold-swapped port
+buffers their RVT twin (for example ``input115``: 387.4 ps and 20.27 fF
+with the hold buffer), and the final report reads:
+
+.. code-block:: text
+
+   slow  worst setup slack    -10.6 ps    (TNS -141.4)
+   slow  worst hold slack     -53.1 ps    (total -1693.7)
+   fast  worst hold slack     -50.2 ps    (total -1696.1)
+
+Route-16 has no sign-off run, flat timing or hand-off views.
 
 B0 quadrant
 ===========
@@ -185,6 +194,5 @@ section corrected where they showed a fault (commit d3a548e).
 Not done
 ========
 
-The final report, stream, sign-off, flat timing and the hand-off targets
-did not run on this build. The B0 top's database step (commit c5642c9) was
+Sign-off, flat timing and the hand-off targets did not run on this build. The B0 top's database step (commit c5642c9) was
 tried only on route-15's layout (``--only frozen``: 4 of 4 items passed).

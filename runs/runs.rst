@@ -675,7 +675,7 @@ mutant trials.
    * - route-16
      - 045c5c2, final stage again on 940a4e5
      - xbar_slice
-     - detailed route and Vt swap; final stage stopped (error 127), rerun not finished
+     - GDS (final stage stopped once on error 127, rerun on 940a4e5); not signed off
      - -10.6 after routing (+5.3 at global route)
      - -141.4 after routing
      - -50.2 (-53.1 at SS) after routing (+10.0 at global route)

@@ -58,9 +58,9 @@ final stage's hold swaps. Global route met setup (+5.3 ps at SS) and hold
 (+12.3 and +10.0 ps) with no overflow, and detailed routing reached 0
 violations in 1 h 36 min (40.6 GB). The routed top read -10.6 ps of setup
 and -53.1 / -50.2 ps of hold at SS / FF, worse than route-15, and the paths
-were not read. Its final stage stopped on a make variable of the new guard
-(fixed in commit 940a4e5), and the rerun did not finish in that session, so
-route-16 has no GDS and no sign-off. The figures in the table below stay
+were not read. Its final stage stopped once on a make variable of the new
+guard (fixed in commit 940a4e5), then wrote the GDS with the same figures
+in its final report; route-16 has no sign-off run. The figures in the table below stay
 those of route-15.
 
 The partitions are those of route-14 ([runs/route-14.rst](runs/route-14.rst),
