@@ -16,9 +16,9 @@ specification is in [doc/specification.rst](doc/specification.rst), the ports
 and registers in [doc/interface.rst](doc/interface.rst), and the review of the
 plan in [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/images/xbar_slice_route.png" width="100" alt="Routed top of route-15: four quadrants above the arbiter in the column, the ingress strip to the west and the egress strip to the east, with the top's cells, the M8 and M9 supply grid and the partitions' outlines">
+<img src="doc/images/xbar_slice_route.png" width="100" alt="Routed top of route-16: four quadrants above the arbiter in the column, the ingress strip to the west and the egress strip to the east, with the top's cells, the M8 and M9 supply grid and the partitions' outlines">
 
-The routed top of run route-15, drawn by `make xbar_slice-picture`: from
+The routed top of run route-16, drawn by `make xbar_slice-picture`: from
 north to south `u_quadrant_in0_out0`, `u_quadrant_in1_out0`,
 `u_quadrant_in1_out1`, `u_quadrant_in0_out1` (purple) and `u_arbiter`
 (green), the ingress strip to the west and the egress strip to the east with
