@@ -298,7 +298,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 xbar_slice_vt_guard = $(xbar_slice_closing) $(xbar_slice_corner_libs) \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/xbar_slice/vt_eco_guard.tcl RUN_LOG_NAME_STEM=6_0_vt_eco_guard run
 
-
 # The flow's own checks must each stop on a fault planted in the quadrant's
 # global placement.
 .PHONY: xbar_quadrant-flow-checks-bad
