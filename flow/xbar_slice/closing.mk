@@ -12,7 +12,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call partition_views,typical)
 
 # Own core clock distribution, then the register branches from the tree
 # builder. Chains step in stages of about 71 um, and the top's register
-# bands sit four pad stages behind the quadrant taps, the share of the
+# bands sit two pad stages behind the quadrant taps, the share of the
 # quadrant's own insertion that the bands' hubs and branches leave, as the
 # specification's clocking section derives.
 export XBAR_CLOCK_STAGE = 71
