@@ -345,13 +345,10 @@ The slice has two clocks, and both are pins of the top.
 The uncertainty is 30 ps for setup and 8 ps for hold on both clocks in both
 modes.
 
-The port budgets hold only if the link controllers launch and capture at the
-slice's mean register clock arrival. Clock the registers of every link
-controller so that their clock reaches them at that arrival at each corner,
-within the spread that the specification allows the slice's own port
-registers about it (section Clocking). Every core port of the slice is timed
-against that one reference, so a link controller clocked earlier or later
-than it moves the budget by the difference.
+Every core port of the slice is timed against the slice's mean register
+clock arrival, so clock the registers of every link controller at that arrival
+at each corner. The interface specification gives the rule for a link
+controller whose clock is offset from it (section Top ports).
 
 The position of the ``core_clk`` pin and the top's core clock distribution
 are given in the specification (section Clocking). The clock arrival of the
@@ -365,10 +362,14 @@ Power
 The slice is fed from the fabric chip's bump array onto its M9 straps. VDD
 bumps sit every 50 um in both directions, starting 25 um in from the
 south-west corner, and VSS bumps sit midway between them, so that each VDD
-bump has VSS bumps 35 um away. Each bump feeds the strap of its net nearest to
-its grid point, and sign-off takes it as 5 source points along that strap
-under its 16 um pad. The generated supply file places 90 VDD and 68 VSS bumps
-on the 226.53 x 899.91 um outline.
+bump has VSS bumps 35 um away. Sign-off takes each bump as a 20 um pad that
+feeds the two M9 straps of its net under it, with a source point every 2 um
+along each (specification, section Power and IR drop). The VDD column at
+x = 225 um is left out, because its pads would overhang the die, so the
+generated supply file holds 1,440 VDD points in 72 pads and 1,360 VSS points
+in 68 pads on the 226.53 x 899.91 um outline. The top's drop of 1.96% and
+2.33% below rests on this model, so the chip's bumps and pads must supply at
+least these pads and points.
 
 The static drop limit of 3% per rail is shared between the levels, because a
 partition's drop adds to the top's drop at its supply pins.
@@ -545,7 +546,9 @@ every lane pin facing its partition.
        endpoints
    * - port register spread about the mean arrival
      - up to 90.0 ps at SS (80 of 4,301 port registers over) and 58.7 ps at
-       FF (12 over), against the 50 ps that sign-off allows
+       FF (12 over), against the 50 ps that sign-off allows. This is a check
+       of the slice alone and gives a link controller's clock no allowance
+       (interface specification, section Top ports)
    * - slew at SS
      - 315 pins over 320 ps, worst ``scan_out[56]`` at 1,002 ps
    * - capacitance at SS

@@ -47,10 +47,10 @@ Top ports
 
 Each port has the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF. Input and
 output budgets count from the mean clock arrival at the slice's registers, and
-minimum delays are 0. The budgets hold only if the link controllers' registers
-are clocked at that mean arrival, so the clock of a link controller must reach
-its registers with the slice's mean insertion delay at each corner, within the
-30 ps by which the slice's port registers may differ from the mean. The
+minimum delays are 0. The clock of a link controller must therefore reach its
+registers with the slice's mean insertion delay at each corner. Any offset of
+its clock from that arrival, early or late, comes out of its own 650 ps request
+and grant budgets, because the slice leaves no margin for it. The
 specification gives these insertion delays (section Clocking).
 
 .. list-table::
@@ -219,9 +219,9 @@ At egress, beat b of the cell for slot start S is shown in cycle S+5+b, so the
 8 beats are back to back in cycles S+5 to S+12 with sop in cycle S+5. Cells for
 one output in consecutive slots follow each other without a gap.
 
-In a cycle without a beat, ``egress_valid`` and ``egress_sop`` are 0 and
-``egress_data`` holds its last value. After power-up it is unknown until the
-output's first cell.
+In a cycle without a beat outside a core reset, ``egress_valid`` and
+``egress_sop`` are 0 and ``egress_data`` holds its last value. After power-up
+it is unknown until the core reset clears it.
 
 A slot whose cell is not present at S is a late slot. In A0 it goes out like a
 cell, with valid high for 8 cycles and sop in the first, and all 8 data beats
@@ -264,8 +264,8 @@ Under traffic this happens only while matching is held off, so recover from a
 lane fault as follows.
 
 #. Write 0 to CONTROL.
-#. Wait at least D+2 slots (the delay line empties and a realigning slot
-   passes).
+#. Wait at least D+2 slots after the write of 0 is performed (the delay line
+   empties and a realigning slot passes).
 #. Write 1 to CONTROL, and write one to STATUS bit 17 of the quadrant.
 
 The request matrix is kept, so matching resumes with the requests that the
@@ -459,7 +459,8 @@ a message with hop 7 unchanged and decrements any other hop. A performed read
 returns the register in data, and all other messages keep their data. A message
 sent with hop 6 reaches no node and returns with hop 0 and ack as sent. In a
 ring cycle without a message ``ring_out_valid`` is 0 and the other ``ring_out``
-fields hold their last value. They are meaningful only while
+fields hold their last value, except at ring edges at which ``ring_rst_n`` is
+sampled low, which may change them. They are meaningful only while
 ``ring_out_valid`` is 1.
 
 Register map
@@ -603,7 +604,8 @@ Core reset alone
        accepted
    * - egress
      - ``egress_valid`` and ``egress_sop`` are 0 from cycle F+2, so a cell
-       under way is cut short, and ``egress_data`` holds
+       under way is cut short. ``egress_data`` is free in cycle F+2 and 0
+       from cycle F+3 until the output's next beat
    * - grant
      - ``grant_valid`` and ``grant_output`` are 0 from cycle F+2
    * - state
@@ -642,11 +644,12 @@ Ring reset alone
        first reset edge
    * - configuration
      - CONTROL and OFFSET return to 0 and 4, and the core loads these defaults
-       within 5 core cycles after the first ring edge after the reset
+       from the first reset edge on, and at the latest within 5 core cycles
+       after the first ring edge after the reset
    * - matching
-     - stops from the next snapshot, while matches already in the delay line
-       are applied with the offset in force, and a changed offset is taken
-       once the delay line is empty
+     - stops from the first snapshot after the core first loads the defaults,
+       while matches already in the delay line are applied with the offset in
+       force, and a changed offset is taken once the delay line is empty
    * - STATUS flags
      - kept in the core, and readable again after the reset
    * - data path
@@ -654,8 +657,9 @@ Ring reset alone
 
 A write performed just before a ring reset may take effect in the core although
 its returning message is lost. A message sampled at the first ring edge after
-the reset is handled normally, and a write performed at that edge is loaded by
-the core like any other, because the reset's load and the write share one
+the reset is handled normally, except that a STATUS access to hop 1 in it is
+refused (ack 0). A write performed at that edge is loaded by the core like any
+other, because the write and the toggle flip after the reset share one
 toggle change.
 
 
@@ -713,9 +717,10 @@ Where transfers meet
        overflow flag is set.
    * - a scheduled slot with the read count N-1 ahead
      - the slot is late and the lane becomes lost (see Lane faults)
-   * - a cell whose sop is sampled at a realigning slot start
-     - discarded with the cell being written, because the FIFO is emptied at
-       that edge
+   * - a cell whose sop is sampled at edge S-3 or earlier, S being a
+       realigning slot start
+     - discarded, because the FIFO is emptied at S. A cell whose sop is
+       sampled from edge S-2 on is stored.
    * - a late cell that arrives after its lane was realigned
      - stored as a new cell, so that it is read in the lane's next slot and
        suppressed unless its destination matches

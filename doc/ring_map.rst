@@ -117,8 +117,9 @@ To access a register, send a message with hop set to its node, address set to
 the register, and ack at 0. The access was performed when the message comes
 back with hop 7 and ack 1. A message back with hop 7 and ack 0 was refused,
 and the register is unchanged. The fields of ``ring_out`` other than
-``ring_out_valid`` hold their last value between messages, so sample them only
-while ``ring_out_valid`` is 1.
+``ring_out_valid`` hold their last value between messages, except at ring
+edges at which ``ring_rst_n`` is sampled low, which may change them. Sample
+them only while ``ring_out_valid`` is 1.
 
 
 Register map
@@ -248,10 +249,8 @@ reset does. The ring reset clears that synchronizer and those of the flags,
 but not the flags themselves. Its ready flag is 0 in the first ring cycle
 after a ring reset, so a STATUS access to hop 1 in the message sampled at the
 first ring edge after the reset comes back with ack 0. Hops 2 to 4 see that
-message a cycle or more later and perform it. The interface specification
-(section Resets, Ring reset alone) says that a message sampled at the first
-ring edge after a ring reset is handled normally, which does not hold for
-this one case. Send a refused STATUS access again.
+message a cycle or more later and perform it. Send a refused STATUS access
+again.
 
 The interface specification gives the crossing delays of every register and
 the windows in which the order of two events is free (section Ring, Crossing

@@ -560,9 +560,10 @@ request (25 cycles for k = 2, 265 for k = 32), in A0 and B0 alike.
 
 In B0, where the pointers move only in the first iteration, a general bound
 holds. While the matrix does not change, a request (i, o) is granted within k_o
-times k_max slots of its first snapshot, where k_o is the number of inputs that
-request output o and k_max is the largest number of outputs that any of them
-requests. At most that is 1,024 slots. A0 gives no general bound, because a
+times k_max slots of its first snapshot, and again within as many slots after
+each of its grants, where k_o is the number of inputs that request output o
+and k_max is the largest number of outputs that any of them requests. At most
+that is 1,024 slots. A0 gives no general bound, because a
 pointer that moves in the second or third iteration can pass over a waiting
 input. This is the starvation that the first B0 change removes.
 
@@ -656,8 +657,9 @@ as a core reset ends. The toggle synchronizer and the core's record of the
 last toggle seen are not reset, so they keep running through a core reset. A
 write that meets the end of the reset is then loaded again when its toggle
 arrives, and the end of the reset itself does not look like a write.
-After a ring reset the held values return to their reset values and the node
-flips its toggle once, so the core loads the defaults. The core therefore
+A ring reset returns the held values to their reset values and clears the
+toggle at each reset edge, and the node flips the toggle at the first ring edge
+after the reset, so the core loads the defaults. The core therefore
 agrees with the ring after a reset of either domain alone.
 
 Status flags are single-bit sticky flops in the core domain. Each is read
@@ -1220,13 +1222,14 @@ register under the flat limit of 800 ps at SS, which stays the target and is
 missed by that margin (839 ps in route-15's flat timing).
 
 The top's port budgets count from the mean clock arrival at its registers,
-which lies one insertion delay after the ``core_clk`` pin. A link controller
-must therefore clock its registers at that arrival. Any offset of its clock
-from that arrival comes out of its 650 ps request and grant budgets, because
-the slice's own port registers already use the window that remains (the
-request inputs' setup and hold margins are a few ps each at SS and FF). The insertion delay at each corner is a
-figure of the routed top's sign-off (``clock_latency_ns``), which the
-integration notes carry once the top is routed.
+which lies one insertion delay after the ``core_clk`` pin. The slice's own
+port registers already use the window that the budgets leave (the request
+inputs' setup and hold margins are a few ps each at SS and FF), so the
+interface specification (section Top ports) charges any offset of a link
+controller's clock from that arrival to the link controller's own budgets.
+The insertion delay at each corner is a figure of the routed top's sign-off
+(``clock_latency_ns``), which the integration notes carry once the top is
+routed.
 
 Clock gates are ICG cells behind ``xbar_clock_gate`` (see Clock gating). Each
 crossing between ``core_clk`` and ``ring_clk`` uses ``xbar_sync`` or the
