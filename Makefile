@@ -345,16 +345,16 @@ xbar_slice-picture: $(BUILD)/xbar_slice/results/6_final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/xbar_slice/results/6_final.def doc/images/xbar_slice_route.png 400 \
 	  $(kit_lef) $(foreach level,$(PARTITIONS),$(abspath $(BUILD))/$(level)/views/$(level)_final.lef)
 
-# Continuous integration: the bench and its mutants on the RTL, the flow's
-# part above, and the early sign-off of every level, on the partitions'
-# detailed placements and the top's netlist. One make builds them all, so
-# that no stage is built twice at once.
+# Continuous integration: the bench and its mutants on the RTL, every run of
+# the B0 bench list, the flow's part above, and the early sign-off of every
+# level, on the partitions' detailed placements and the top's netlist. One
+# make builds them all, so that no stage is built twice at once.
 SIGNOFF_CORES ?= 4
 ci_out = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-early
 ci:
-	$(MAKE) -j3 ci-function xbar_quadrant-check xbar_quadrant-check-bad xbar_quadrant-flow-checks-bad xbar_slice-synth
+	$(MAKE) -j4 ci-function b0-bench xbar_quadrant-check xbar_quadrant-check-bad xbar_quadrant-flow-checks-bad xbar_slice-synth
 	$(MAKE) ci-early
 
 ci-function: four-state four-state-bad
@@ -387,7 +387,7 @@ signoff-xbar_slice: xbar_slice-gds
 $(addprefix signoff-,$(LEVELS)):
 	signoff run signoff/$(@:signoff-%=%).toml --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(@:signoff-%=%)
 
-signoff-checks: four-state four-state-bad bench bench-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
+signoff-checks: four-state four-state-bad bench b0-bench bench-bad scan-shift scan-shift-bad compare-abstracts-bad flat-timing flat-timing-bad \
   $(addsuffix -timing,$(PARTITIONS)) $(addsuffix -final-check,$(LEVELS))
 
 clean:

@@ -29,19 +29,28 @@ b0-rtl: $(b0_rtl)
 	done
 
 # Design files of the B0 sign-off. They name the patched RTL and run the
-# bench with the model in B0 mode.
+# bench with the model in B0 mode. A design file holds twelve runs at most,
+# so the three runs that exercise the B0 changes take the places of three
+# that they leave alone. The B0 configurations give those three, and the
+# misroute seeds, to coverage and mutants as an extra bench.
 b0_partition_designs = $(foreach level,$(PARTITIONS),$(b0_dir)/designs/$(level)_b0.json)
 b0_designs = $(b0_partition_designs) $(b0_dir)/designs/xbar_slice_b0.json
+b0_runs_out = idle_busy offset single_cell
+b0_runs_in = late_flag late_flag_resets starvation
+b0_design_edit = jq --arg rtl $(b0_dir)/rtl/ --arg out '$(b0_runs_out)' --arg in '$(b0_runs_in)' \
+  '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) \
+  | ($$out | split(" ") | map("+test=" + .)) as $$dropped \
+  | .bench.plusargs |= (map(select(. as $$run | $$dropped | index($$run) | not)) + ($$in | split(" ") | map("+test=" + .))) \
+  | if (.bench.plusargs | length) != 12 then error("B0 bench list has \(.bench.plusargs | length) runs") else . end \
+  | .bench.plusargs |= map(. + " +revision_b0")'
 
-$(b0_partition_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl
+$(b0_partition_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl eco/b0.mk
 	mkdir -p $(@D)
-	jq --arg rtl $(b0_dir)/rtl/ '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs |= map(. + " +revision_b0")' \
-	  $< > $@.new && mv $@.new $@
+	$(b0_design_edit) $< > $@.new && mv $@.new $@
 
-$(b0_dir)/designs/xbar_slice_b0.json: design.json $(b0_dir)/stamps/rtl
+$(b0_dir)/designs/xbar_slice_b0.json: design.json $(b0_dir)/stamps/rtl eco/b0.mk
 	mkdir -p $(@D)
-	jq --arg rtl $(b0_dir)/rtl/ '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) | .bench.plusargs |= map(. + " +revision_b0")' \
-	  $< > $@.new && mv $@.new $@
+	$(b0_design_edit) $< > $@.new && mv $@.new $@
 
 b0-design: $(b0_designs) $(b0_rtl)
 	@echo "B0 design files: $(b0_designs)"

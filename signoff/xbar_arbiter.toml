@@ -17,6 +17,40 @@ gds = "$build/xbar_arbiter/results/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "rtl/xbar_egress_merge.sv",
+  "rtl/xbar_ingress_lane.sv",
+  "rtl/xbar_mux_stage.sv",
+  "rtl/xbar_output_stage.sv",
+  "rtl/xbar_quadrant.sv",
+  "rtl/xbar_quadrant_lane.sv",
+  "rtl/xbar_quadrant_registers.sv",
+  "rtl/xbar_read_controller.sv",
+  "rtl/xbar_reserved_status.sv",
+  "rtl/xbar_schedule_pipe.sv",
+  "rtl/xbar_select_pipeline.sv",
+  "rtl/xbar_slice.sv",
+  "rtl/xbar_slice_registers.sv",
+  "rtl/xbar_staging_ram.sv",
+  "rtl/xbar_write_controller.sv",
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=starvation",
+  "+test=misroute +seed=2",
+  "+test=misroute +seed=3",
+  "+test=misroute +seed=4",
+  "+test=misroute +seed=5",
+]
+
 # modes
 [[mode]]
 name = "func"

@@ -41,6 +41,42 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "$build/b0/rtl/xbar_egress_merge.sv",
+  "$build/b0/rtl/xbar_ingress_lane.sv",
+  "$build/b0/rtl/xbar_mux_stage.sv",
+  "$build/b0/rtl/xbar_output_stage.sv",
+  "$build/b0/rtl/xbar_quadrant.sv",
+  "$build/b0/rtl/xbar_quadrant_lane.sv",
+  "$build/b0/rtl/xbar_quadrant_registers.sv",
+  "$build/b0/rtl/xbar_read_controller.sv",
+  "$build/b0/rtl/xbar_reserved_status.sv",
+  "$build/b0/rtl/xbar_schedule_pipe.sv",
+  "$build/b0/rtl/xbar_select_pipeline.sv",
+  "$build/b0/rtl/xbar_slice.sv",
+  "$build/b0/rtl/xbar_slice_registers.sv",
+  "$build/b0/rtl/xbar_staging_ram.sv",
+  "$build/b0/rtl/xbar_write_controller.sv",
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=idle_busy +revision_b0",
+  "+test=offset +revision_b0",
+  "+test=single_cell +revision_b0",
+  "+test=misroute +seed=2 +revision_b0",
+  "+test=misroute +seed=3 +revision_b0",
+  "+test=misroute +seed=4 +revision_b0",
+  "+test=misroute +seed=5 +revision_b0",
+]
+
 # modes
 [[mode]]
 name = "func"

@@ -12,6 +12,36 @@ synth = "$build/xbar_quadrant/results/1_2_yosys.v"
 odb = "$build/xbar_quadrant/results/6_final.odb"
 gds = "$build/xbar_quadrant/results/6_final.gds"
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "rtl/xbar_arbiter.sv",
+  "rtl/xbar_arbiter_registers.sv",
+  "rtl/xbar_egress_merge.sv",
+  "rtl/xbar_ingress_lane.sv",
+  "rtl/xbar_match_engine.sv",
+  "rtl/xbar_request_matrix.sv",
+  "rtl/xbar_round_robin.sv",
+  "rtl/xbar_schedule_delay.sv",
+  "rtl/xbar_schedule_pipe.sv",
+  "rtl/xbar_slice.sv",
+  "rtl/xbar_slice_registers.sv",
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=starvation",
+  "+test=misroute +seed=2",
+  "+test=misroute +seed=3",
+  "+test=misroute +seed=4",
+  "+test=misroute +seed=5",
+]
+
 # modes
 [[mode]]
 name = "func"

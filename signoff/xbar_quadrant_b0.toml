@@ -36,6 +36,38 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "$build/b0/rtl/xbar_arbiter.sv",
+  "$build/b0/rtl/xbar_arbiter_registers.sv",
+  "$build/b0/rtl/xbar_egress_merge.sv",
+  "$build/b0/rtl/xbar_ingress_lane.sv",
+  "$build/b0/rtl/xbar_match_engine.sv",
+  "$build/b0/rtl/xbar_request_matrix.sv",
+  "$build/b0/rtl/xbar_round_robin.sv",
+  "$build/b0/rtl/xbar_schedule_delay.sv",
+  "$build/b0/rtl/xbar_schedule_pipe.sv",
+  "$build/b0/rtl/xbar_slice.sv",
+  "$build/b0/rtl/xbar_slice_registers.sv",
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=idle_busy +revision_b0",
+  "+test=offset +revision_b0",
+  "+test=single_cell +revision_b0",
+  "+test=misroute +seed=2 +revision_b0",
+  "+test=misroute +seed=3 +revision_b0",
+  "+test=misroute +seed=4 +revision_b0",
+  "+test=misroute +seed=5 +revision_b0",
+]
+
 # modes
 [[mode]]
 name = "func"
@@ -140,3 +172,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis, so scan_in and scan_out are rewired and scan_en stays low in functional comparison"
+
+# The bench's late-cell run makes lanes 3 and 4 late, so a flag that misses
+# another lane passes it and must fail the late-flag run.
+[[fault]]
+patch = "tests/cases/fault_b0_late_lane.patch"
+build = "make b0-design"
+fails = "bench"

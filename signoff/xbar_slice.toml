@@ -8,6 +8,25 @@ synth = "build/xbar_slice/results/1_2_yosys.v"
 odb = "build/xbar_slice/results/6_final.odb"
 gds = "build/xbar_slice/results/6_final.gds"
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=starvation",
+  "+test=misroute +seed=2",
+  "+test=misroute +seed=3",
+  "+test=misroute +seed=4",
+  "+test=misroute +seed=5",
+]
+
 # modes
 [[mode]]
 name = "func"

@@ -37,6 +37,27 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# bench runs beyond the design file's twelve, for coverage and mutants
+[[extra_bench]]
+top = "xbar_tb"
+files = [
+  "tb/xbar_bench_pkg.sv",
+  "tb/xbar_model.sv",
+  "tb/xbar_line_cards.sv",
+  "tb/xbar_ring_driver.sv",
+  "tb/xbar_scoreboard.sv",
+  "tb/xbar_tb.sv",
+]
+plusargs = [
+  "+test=idle_busy +revision_b0",
+  "+test=offset +revision_b0",
+  "+test=single_cell +revision_b0",
+  "+test=misroute +seed=2 +revision_b0",
+  "+test=misroute +seed=3 +revision_b0",
+  "+test=misroute +seed=4 +revision_b0",
+  "+test=misroute +seed=5 +revision_b0",
+]
+
 # modes
 [[mode]]
 name = "func"
