@@ -144,3 +144,8 @@ passed in 11 min 56 s on a clean clone with an empty HOME while the top's
 final stage ran beside it.
 ci-36, on commit 940a4e5 (the hold-swap guard's make variable outside the
 level rules), passed in 9 min 55 s on a clean clone with an empty HOME.
+ci-37, on commit 1a60825 (every bench run of both revisions in sign-off and
+CI), passed in 14 min 53 s on a clean clone with an empty HOME, with nothing
+else running. The whole B0 list (19 runs, ``make b0-bench``) passed beside
+the top's function checks, whose mutant check, now with the five runs of
+the extra bench, took 728 s.
