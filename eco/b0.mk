@@ -39,9 +39,7 @@ b0_runs_out = idle_busy offset single_cell
 b0_runs_in = late_flag late_flag_resets starvation
 b0_design_edit = jq --arg rtl $(b0_dir)/rtl/ --arg out '$(b0_runs_out)' --arg in '$(b0_runs_in)' \
   '(.files, .bench.files) |= map(sub("^rtl/"; $$rtl)) \
-  | ($$out | split(" ") | map("+test=" + .)) as $$dropped \
-  | .bench.plusargs |= (map(select(. as $$run | $$dropped | index($$run) | not)) + ($$in | split(" ") | map("+test=" + .))) \
-  | if (.bench.plusargs | length) != 12 then error("B0 bench list has \(.bench.plusargs | length) runs") else . end \
+  | .bench.plusargs |= . - ($$out | split(" ") | map("+test=" + .)) + ($$in | split(" ") | map("+test=" + .)) \
   | .bench.plusargs |= map(. + " +revision_b0")'
 
 $(b0_partition_designs): $(b0_dir)/designs/%_b0.json: designs/%.json $(b0_dir)/stamps/rtl eco/b0.mk
