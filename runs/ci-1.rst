@@ -149,3 +149,6 @@ CI), passed in 14 min 53 s on a clean clone with an empty HOME, with nothing
 else running. The whole B0 list (19 runs, ``make b0-bench``) passed beside
 the top's function checks, whose mutant check, now with the five runs of
 the extra bench, took 728 s.
+ci-38, on commit bc0a41d (the B0 design files' run swap by array
+subtraction, with sign-off's own design check holding the twelve-run
+limit), passed in 15 min 39 s on a clean clone with an empty HOME.
