@@ -369,7 +369,8 @@ table says, and each answer was run as stated. The fixes of cases 15, 16 and
        40 ps.
      - serious
      - The clocking section now charges any offset of the controller's clock
-       from the mean arrival to its 650 ps budgets.
+       from the mean arrival to its own budgets (interface specification,
+       section Top ports).
      - the specification's clocking section and the integration notes
    * - 30
      - Read late at SS, a quadrant's registers sit about 37 ps after the top's

@@ -427,9 +427,10 @@ Resets).
        more in each partition, so a low sample at edge F clears the core at
        edge F+2, and the core runs normally from edge R+2 after the first
        high sample R
-     - egress, grants and the request matrix are cleared. No grant is shown
-       before cycle R+73, and cells whose sop is sampled up to edge R+65 are
-       discarded. STATUS accesses on the ring are refused.
+     - ``egress_valid``, ``egress_sop``, grants and the request matrix are
+       cleared. No grant is shown before cycle R+73, and cells whose sop is
+       sampled up to edge R+65 are discarded. STATUS accesses on the ring
+       are refused.
    * - ``ring_rst_n`` on ``ring_clk``
      - no pipeline, the ring registers are cleared at each ring edge at which
        it is sampled low

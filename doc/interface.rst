@@ -49,9 +49,10 @@ Each port has the driver ``BUFx4_ASAP7_75t_L`` and a load of 5 fF. Input and
 output budgets count from the mean clock arrival at the slice's registers, and
 minimum delays are 0. The clock of a link controller must therefore reach its
 registers with the slice's mean insertion delay at each corner. Any offset of
-its clock from that arrival, early or late, comes out of its own 650 ps request
-and grant budgets, because the slice leaves no margin for it. The
-specification gives these insertion delays (section Clocking).
+its clock from that arrival, early or late, comes out of its own budgets
+(ingress, egress, request and grant), because the slice leaves no margin for
+it. The insertion delay at each corner is a figure of the routed top's
+sign-off, which the integration notes carry once the top is routed.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +220,10 @@ At egress, beat b of the cell for slot start S is shown in cycle S+5+b, so the
 8 beats are back to back in cycles S+5 to S+12 with sop in cycle S+5. Cells for
 one output in consecutive slots follow each other without a gap.
 
-In a cycle without a beat outside a core reset, ``egress_valid`` and
-``egress_sop`` are 0 and ``egress_data`` holds its last value. After power-up
-it is unknown until the core reset clears it.
+In a cycle without a beat, ``egress_valid`` and ``egress_sop`` are 0 and
+``egress_data`` holds its last value, except that it is free from cycle F+2 of
+a core reset until the output's next beat. After power-up it is unknown until
+the output's first beat.
 
 A slot whose cell is not present at S is a late slot. In A0 it goes out like a
 cell, with valid high for 8 cycles and sop in the first, and all 8 data beats
@@ -604,8 +606,8 @@ Core reset alone
        accepted
    * - egress
      - ``egress_valid`` and ``egress_sop`` are 0 from cycle F+2, so a cell
-       under way is cut short. ``egress_data`` is free in cycle F+2 and 0
-       from cycle F+3 until the output's next beat
+       under way is cut short. ``egress_data`` is free from cycle F+2 until
+       the output's next beat
    * - grant
      - ``grant_valid`` and ``grant_output`` are 0 from cycle F+2
    * - state
