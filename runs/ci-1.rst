@@ -152,3 +152,6 @@ the extra bench, took 728 s.
 ci-38, on commit bc0a41d (the B0 design files' run swap by array
 subtraction, with sign-off's own design check holding the twelve-run
 limit), passed in 15 min 39 s on a clean clone with an empty HOME.
+ci-39, on commit 8d643d8 (documents only: egress_data in a core reset and
+the link controller's clock offset), passed in 14 min 59 s on a clean clone
+with an empty HOME.
